@@ -462,9 +462,9 @@ Power control and resets
 
 ``rst_n`` resets the whole block, and is taken to reset the receive MACs, packet buffer and
 engine clusters with it, so every stream starts at a packet boundary afterwards. Slices 0
-to 3 leave reset on the third rising edge after ``rst_n`` rises and slices 4 to 7 one edge
-later. ``pc_sw_rst_n`` reaches slices 4 to 7 two edges after it changes, ``pc_sw_iso``
-reaches the clamps two edges after it changes, and ``pc_sw_drain`` takes effect one edge
+to 3 leave reset on the third rising edge after ``rst_n`` rises and slices 4 to 7 two edges
+later. ``pc_sw_rst_n`` reaches slices 4 to 7 three edges after it changes, ``pc_sw_iso``
+reaches the clamps two edges after it changes, and ``pc_sw_drain`` takes effect two edges
 after it changes. The power controller leaves at least two cycles between the steps of
 the sequences below. A slice then writes 0
 into every row of its six SRAMs, which takes 256 cycles, and only then raises
@@ -489,7 +489,7 @@ Switching slices 4 to 7 off and on
    slices 4 to 7, the top takes no new packet for it (``rx{n}_tready`` 0).
 #. ``pc_sw_idle`` rises when slices 4 to 7 hold no packet, no descriptor and no
    configuration write that the broadcast has not taken, and no buffer packet of theirs
-   is open at the top's port. It is driven from a register, two cycles after those
+   is open at the top's port. It is driven from a register, three cycles after those
    conditions.
 #. The power controller raises ``pc_sw_iso``, then lowers ``pc_sw_rst_n``, then the supply
    is switched off. While isolated, every output of slices 4 to 7 is held by its clamp:

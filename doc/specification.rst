@@ -279,10 +279,10 @@ Floorplan
    * - Item
      - Plan
    * - Die
-     - 812 x 203 um, 4:1
+     - 812 x 208 um, 3.9:1
    * - Slices
-     - 88 x 176 um (1:2), slice n at x = 12 + 100 n um and y = 6 um, so the channels
-       between slices are 12 um wide
+     - 90 x 180 um (1:2), slice n at x = 12 + 100 n um and y = 6 um, so the channels
+       between slices are 10 um wide (see Slice size below)
    * - South margin
      - 6 um, for the receive port buffers and the ``rx_tready`` clamps
    * - Strip

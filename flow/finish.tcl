@@ -1,2 +1,21 @@
-# Fill, final database and GDS
-utl::error FLW 42 "finish is not part of the flow yet; it will start from $::env(BUILD)/5_route.odb"
+# Finishing stage: fill, final database, netlist, DEF and parasitics of each corner
+source flow/lib.tcl
+
+read_platform_corners {SS FF}
+read_db $build/5_route.odb
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# The router's patches are lost at extraction, so the database and DEF are written first
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog -remove_cells $netlist_skip_cells $build/6_final.v
+
+set_layers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {SS FF} {
+  write_spef -corner $corner $build/6_final.$corner.spef
+}

@@ -22,6 +22,26 @@ proc read_platform {{corner SS}} {
   }
 }
 
+# Slow and fast corners in one session, for hold repair at both. A hardened block comes
+# with its own view of each corner.
+proc read_platform_corners {corners} {
+  global platform slice_master slice_views
+  define_corners {*}$corners
+  source $platform/liberty_suppressions.tcl
+  foreach lef [lef_files] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+    if {[info exists slice_master]} {
+      set view [dict get {SS slow TT typical FF fast} $corner]
+      read_liberty -corner $corner $slice_views/${slice_master}_$view.lib
+    }
+  }
+}
+
 proc set_layers {} {
   global platform signal_layers clock_layers layer_adjustment
   source $platform/setRC.tcl
@@ -46,7 +66,7 @@ proc read_mode_sdc {mode} {
 proc free_scan_en {} {
   set port [get_ports scan_en]
   unset_case_analysis $port
-  set_input_delay 0 -clock [lindex [all_clocks] 0] $port
+  set_input_delay {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] 0 $port
 }
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves the
@@ -235,6 +255,9 @@ proc report_figures {name mode} {
     slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
     setup_wns_ps [format %.1f [worst_slack -max]] \
     setup_tns_ps [format %.1f [total_negative_slack -max]]]
+  if {[info exists ::clock_tree_built]} {
+    lappend figures hold_wns_ps [format %.1f [worst_slack -min]] hold_tns_ps [format %.1f [total_negative_slack -min]]
+  }
   set handle [open $build/reports/$name.$mode.rpt w]
   dict for {key value} $figures {
     puts $handle "$key $value"
@@ -243,4 +266,201 @@ proc report_figures {name mode} {
   utl::info FLW 6 "$name $mode: $figures"
   report_checks -path_delay max -group_path_count 5 -format end > $build/reports/$name.$mode.paths.rpt
   report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $build/reports/$name.$mode.paths.rpt
+  if {[info exists ::clock_tree_built]} {
+    report_checks -path_delay min -group_path_count 5 -format end >> $build/reports/$name.$mode.paths.rpt
+    report_checks -path_delay min -digits 1 >> $build/reports/$name.$mode.paths.rpt
+  }
+}
+
+# Clock pins of macros, taken off their nets before the tree is built: {iterm net} pairs
+proc hold_macro_clock_pins {pins} {
+  set held {}
+  foreach inst [macro_instances] {
+    foreach {master pin} $pins {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 60 "[$inst getName]/$pin has no clock net"
+      }
+      $iterm disconnect
+      lappend held [list $iterm $net]
+    }
+  }
+  utl::info FLW 61 "[llength $held] macro clock pins held off the tree"
+  return $held
+}
+
+# Registers in groups of at most size, split at the median along the longer side until
+# each group is small enough: {iterm x y} triples in, lists of them out
+proc split_by_location {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# A clock gate with more registers than size is copied once for each further group of
+# nearby registers, and each copy sits among its group. Every gate then drives its
+# registers straight from a leaf of the tree, with no tree of its own behind it.
+proc clone_clock_gates {size leaf_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $leaf_cell]
+  set gates 0
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] -> x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    $inst swapMaster $master
+    incr gates
+    set groups [split_by_location $sinks $size]
+    set number 0
+    foreach group $groups {
+      if {$number == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master [$inst getName]_$number]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated getName]_$number]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      $gate setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+      $gate setPlacementStatus PLACED
+      incr number
+    }
+  }
+  utl::info FLW 64 "$gates clock gates on $leaf_cell, $clones copies added"
+}
+
+# Nets of the buffered tree below a clock net
+proc clock_tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found $output
+        lappend queue $output
+      }
+    }
+  }
+  return $found
+}
+
+# Latest arrival at the cell that drives a net, in ps, with its place; none for a port
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      return [list [expr {[$path arrival] * 1e12}] {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  return {}
+}
+
+# Each held pin joins the nearest net of its own tree whose arrival is within tolerance
+# of the registers' leaves' median less advance (ps), so that the macro's own registers
+# line up with those around it. An SRAM has no advance and a hardened block its own
+# insertion delay.
+proc hang_on_register_tree {held advance tolerance} {
+  worst_slack -max
+  foreach pair $held {
+    lassign $pair iterm root
+    set candidates {}
+    set leaves {}
+    foreach net [clock_tree_nets $root] {
+      set found [net_arrival $net]
+      if {![llength $found]} {
+        continue
+      }
+      lassign $found arrival x y
+      lappend candidates [list $net $arrival $x $y]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend leaves $arrival
+          break
+        }
+      }
+    }
+    set leaves [lsort -real $leaves]
+    set target [expr {[lindex $leaves [expr {[llength $leaves] / 2}]] - $advance}]
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set best ""
+    set best_cost inf
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      set miss [expr {abs($arrival - $target)}]
+      set cost [expr {($miss > $tolerance ? 1e9 * $miss : 0) + abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    lassign $best net arrival
+    $iterm connect $net
+    utl::info FLW 62 [format "%s clocked from %s at %.0f ps, target %.0f ps" \
+      [[$iterm getInst] getName] [$net getName] $arrival $target]
+  }
+}
+
+proc report_clock_tree {file} {
+  sta::redirect_file_begin $file
+  report_clock_skew
+  report_clock_latency
+  sta::redirect_file_end
+}
+
+# Markers left by the router, counted from its report
+proc report_route_violations {file} {
+  set count 0
+  if {[file exists $file]} {
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  utl::info FLW 63 "detailed routing left $count violations"
+  return $count
 }

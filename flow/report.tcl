@@ -1,14 +1,29 @@
-# Timing and size of a placed block in one mode, in a session of its own
+# Timing and size of a block's database in one mode, in a session of its own
 source flow/lib.tcl
 
-read_platform
-read_db $build/$::env(DB).odb
+set database $::env(DB)
+read_platform_corners {SS FF}
+read_db $build/$database.odb
 set mode $::env(MODE)
+if {$database ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_mode_sdc $mode
 if {$mode in $gates_open_modes} {
   hold_scan_at_flops
 }
 set_layers
-estimate_parasitics -placement
+switch $database {
+  3_place - 4_cts {
+    estimate_parasitics -placement
+  }
+  5_1_grt {
+    estimate_parasitics -global_routing
+  }
+  default {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+}
 check_constrained $mode
-report_figures $::env(DB) $mode
+report_figures $database $mode

@@ -43,7 +43,11 @@ dfflegalize -cell {$_SDFFCE_PP0P_} x -cell {$_SDFFCE_PP1P_} x -cell {$_SDFF_PP0_
   -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x
 dfflegalize -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x
 opt -fast
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+set ungated {}
+foreach wire $clock_gate_exclude {
+  lappend ungated w:$wire %ci1:+\[Q\] %d
+}
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops * {*}$ungated
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x
 
 # Registers keep the names of the RTL signals

@@ -57,8 +57,6 @@ module ifd_buf_writer
   logic   buffer_pending;
   logic   leave;
   logic   head_load;
-  logic   skid_clk;
-  logic   head_clk;
 
   // The class stored with a first beat is the previous packet's and is not
   // used. A first beat takes its class from the receive stage's packet
@@ -86,33 +84,25 @@ module ifd_buf_writer
   // the skid is full
   assign room_next = leave || !(skid_valid || (take && head_valid));
 
-  // Skid register, loaded with every beat taken and used only when the head
-  // stays
-  ifd_clock_gate u_skid_gate (
-    .clk      (clk_core),
-    .enable   (take),
-    .scan_en  (scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid <= port_entry;
+  // Skid and head registers. Both load on nearly every beat at line rate, so
+  // they are plain enable flops, and synthesis leaves them ungated. A clock
+  // gate here is clocked early by the tree and leaves too little time for
+  // head_load, which depends on pbw_ready.
+  always_ff @(posedge clk_core) begin
+    if (take) begin
+      skid <= port_entry;
+    end
   end
 
-  // Head register
-  ifd_clock_gate u_head_gate (
-    .clk      (clk_core),
-    .enable   (head_load || !rst_n),
-    .scan_en  (scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // The head also loads in reset, so that pbw_data is known before the first
+  // beat
+  always_ff @(posedge clk_core) begin
+    if (head_load || !rst_n) begin
+      head <= skid_valid ? skid : port_entry;
+    end
     if (!rst_n) begin
       head.last <= 1'b0;
       head.err <= 1'b0;
-    end else begin
-      head <= skid_valid ? skid : port_entry;
     end
   end
 

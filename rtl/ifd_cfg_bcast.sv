@@ -34,6 +34,7 @@ module ifd_cfg_bcast
 
   cfg_write_t              held;
   logic                    held_valid;
+  logic [SLICES-1:0]       granted;
   logic [SLICES-1:0]       request;
   logic [SLICES-1:0]       after_last;
   logic [SLICES-1:0]       masked;
@@ -48,7 +49,7 @@ module ifd_cfg_bcast
 
   // Choose a request
   // The lowest request above the last grant wins, else the lowest request.
-  assign request = (held_valid || cfg_req_ready != '0) ? '0 : cfg_req_valid;
+  assign request = (held_valid || granted != '0) ? '0 : cfg_req_valid;
   assign masked = request & after_last;
   assign masked_below = below(masked);
   assign request_below = below(request);
@@ -60,13 +61,33 @@ module ifd_cfg_bcast
   always_comb begin
     chosen = '0;
     for (int s = 0; s < SLICES; s++) begin
-      chosen = chosen | ({cfg_req_addr[s], cfg_req_data[s]} & {$bits(cfg_write_t){cfg_req_ready[s]}});
+      chosen = chosen | ({cfg_req_addr[s], cfg_req_data[s]} & {$bits(cfg_write_t){granted[s]}});
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (cfg_req_ready != '0) begin
+    if (granted != '0) begin
       held <= chosen;
+    end
+  end
+
+  // The grant is registered twice: cfg_req_ready beside each slice's pins,
+  // and granted beside the holding register, which are up to 400 um apart
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cfg_req_ready <= '0;
+    end else begin
+      cfg_req_ready <= grant;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= grant;
     end
   end
 
@@ -80,14 +101,12 @@ module ifd_cfg_bcast
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      cfg_req_ready <= '0;
       after_last <= '0;
       held_valid <= 1'b0;
       spacing <= '0;
       ready_all <= 1'b0;
       cfg_wr_valid <= 1'b0;
     end else begin
-      cfg_req_ready <= grant;
       ready_all <= &cfg_wr_ready;
       cfg_wr_valid <= offer;
       if (use_masked) begin
@@ -95,7 +114,7 @@ module ifd_cfg_bcast
       end else if (request != '0) begin
         after_last <= request_below;
       end
-      if (cfg_req_ready != '0) begin
+      if (granted != '0) begin
         held_valid <= 1'b1;
       end else if (cfg_wr_valid) begin
         held_valid <= 1'b0;

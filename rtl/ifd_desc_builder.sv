@@ -93,9 +93,11 @@ module ifd_desc_builder
     end
   end
 
-  // Indirection table, one clock gate an entry. Instead of a reset, the SRAM
-  // sweep writes index mod 8 into every entry through the write port, which
-  // keeps rst_n off 384 flops. No packet is taken before the sweep ends.
+  // Indirection table. Instead of a reset, the SRAM sweep writes index mod 8
+  // into every entry through the write port, which keeps rst_n off 384 flops.
+  // No packet is taken before the sweep ends. The entries are plain enable
+  // flops, because a clock gate for three flops costs the clock tree more
+  // than it saves.
   logic                  table_write;
   logic [INDEX_BITS-1:0] table_index;
   logic [2:0]            table_engine_in;
@@ -105,18 +107,12 @@ module ifd_desc_builder
   assign table_engine_in = sweeping ? sweep_index[2:0] : ind_engine;
 
   for (genvar i = 0; i < INDIRECTION_ENTRIES; i++) begin : g_entry
-    logic       entry_clk;
     logic [2:0] entry;
 
-    ifd_clock_gate u_gate (
-      .clk      (clk_core),
-      .enable   (table_write && table_index == INDEX_BITS'(i)),
-      .scan_en  (scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= table_engine_in;
+    always_ff @(posedge clk_core) begin
+      if (table_write && table_index == INDEX_BITS'(i)) begin
+        entry <= table_engine_in;
+      end
     end
 
     assign indirection[i] = entry;

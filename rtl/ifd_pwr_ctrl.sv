@@ -10,9 +10,9 @@ module ifd_pwr_ctrl
   input  logic [7:4] rx_open,
   input  logic [7:4] pbw_open,
   input  logic [7:4] slice_idle,
-  output logic       drain,
+  output logic [7:4] drain,
   output logic [7:4] iso_enable,
-  output logic       sw_rst_n,
+  output logic [7:4] sw_rst_n,
   output logic       pc_sw_idle
 );
 
@@ -47,16 +47,28 @@ module ifd_pwr_ctrl
   end
 
   // Drain and reset
-  // The guards in the east half and the idle gather at the west edge each get
-  // their own drain register.
+  // pc_sw_drain is sampled at the west edge like pc_sw_iso. The guard of each
+  // slice then gets its own copy, and the idle gather one more in the same
+  // cycle, so that idle never sees a guard that has not yet stopped.
+  logic drain_sample;
   logic drain_gather;
 
-  (* keep *)
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      drain <= 1'b0;
+      drain_sample <= 1'b0;
     end else begin
-      drain <= pc_sw_drain;
+      drain_sample <= pc_sw_drain;
+    end
+  end
+
+  for (genvar n = 4; n < 8; n++) begin : g_drain
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        drain[n] <= 1'b0;
+      end else begin
+        drain[n] <= drain_sample;
+      end
     end
   end
 
@@ -65,26 +77,53 @@ module ifd_pwr_ctrl
     if (!rst_n) begin
       drain_gather <= 1'b0;
     end else begin
-      drain_gather <= pc_sw_drain;
+      drain_gather <= drain_sample;
     end
   end
 
+  // pc_sw_rst_n, like the others, is sampled at the west edge and copied
+  // beside each switched slice
+  logic sw_rst_sample;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      sw_rst_n <= 1'b0;
+      sw_rst_sample <= 1'b0;
     end else begin
-      sw_rst_n <= pc_sw_rst_n;
+      sw_rst_sample <= pc_sw_rst_n;
     end
   end
 
-  // Idle, first beside each slice, then gathered at the west edge
+  for (genvar n = 4; n < 8; n++) begin : g_switched_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        sw_rst_n[n] <= 1'b0;
+      end else begin
+        sw_rst_n[n] <= sw_rst_sample;
+      end
+    end
+  end
+
+  // Idle, first beside each slice, then gathered at the west edge. The
+  // gather stages need no reset, because drain_late holds idle low until
+  // they have been loaded.
+  // The four slices' bits are gathered once more in the east half, and
+  // drain_gather is delayed to match, so that idle reads both from one cycle.
+  logic all_drained;
+  logic drain_late;
+
+  always_ff @(posedge clk_core) begin
+    slice_drained <= ~rx_open & ~pbw_open & slice_idle;
+    all_drained <= &slice_drained;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      slice_drained <= '0;
+      drain_late <= 1'b0;
       pc_sw_idle <= 1'b0;
     end else begin
-      slice_drained <= ~rx_open & ~pbw_open & slice_idle;
-      pc_sw_idle <= drain_gather && &slice_drained;
+      drain_late <= drain_gather;
+      pc_sw_idle <= drain_late && all_drained;
     end
   end
 

@@ -2,11 +2,15 @@
 // While draining, no new receive packet is started, and while the slice is in
 // reset or isolated it sees no receive transfer. A receive packet cut by the
 // slice's reset is taken from the port to its last beat and dropped, and a
-// buffer-write packet cut the same way is closed with one error beat.
+// buffer-write packet cut the same way is closed with one error beat. The
+// receive side sits at the south edge and the buffer-write side at the north,
+// so each side gets its own copies of the resets.
 module ifd_rx_guard (
   input  logic         clk_core,
-  input  logic         rst_n,
-  input  logic         slice_rst_n,
+  input  logic         rx_rst_n,
+  input  logic         rx_slice_rst_n,
+  input  logic         pbw_rst_n,
+  input  logic         pbw_slice_rst_n,
   input  logic         drain,
   input  logic         iso,
 
@@ -41,7 +45,7 @@ module ifd_rx_guard (
   logic pbw_transfer;
 
   // Receive path
-  assign rx_pass = slice_rst_n && !iso && !rx_discard && !(drain && !rx_open);
+  assign rx_pass = rx_slice_rst_n && !iso && !rx_discard && !(drain && !rx_open);
   assign slice_rx_tvalid = rx_tvalid && rx_pass;
   assign rx_tready = rx_discard || (rx_pass && slice_rx_tready);
   assign rx_transfer = rx_tvalid && rx_tready;
@@ -49,7 +53,7 @@ module ifd_rx_guard (
   // A packet still open when the slice's reset starts is dropped to its
   // last beat, even if the reset has ended by then.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rx_rst_n) begin
       rx_open <= 1'b0;
       rx_discard <= 1'b0;
     end else begin
@@ -58,7 +62,7 @@ module ifd_rx_guard (
       end
       if (rx_transfer && rx_tlast) begin
         rx_discard <= 1'b0;
-      end else if (rx_open && !slice_rst_n) begin
+      end else if (rx_open && !rx_slice_rst_n) begin
         rx_discard <= 1'b1;
       end
     end
@@ -67,7 +71,7 @@ module ifd_rx_guard (
   // Buffer-write path
   // The slice sees no ready while isolated, so that a beat held behind a
   // clamp is never counted as sent.
-  assign pbw_pass = slice_rst_n && !pbw_close;
+  assign pbw_pass = pbw_slice_rst_n && !pbw_close;
   assign pbw_valid = pbw_close || (pbw_pass && slice_pbw_valid);
   assign pbw_last = pbw_close || slice_pbw_last;
   assign pbw_err = pbw_close || slice_pbw_err;
@@ -78,7 +82,7 @@ module ifd_rx_guard (
 
   // Closing beat
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!pbw_rst_n) begin
       pbw_open <= 1'b0;
       pbw_close <= 1'b0;
     end else begin
@@ -87,7 +91,7 @@ module ifd_rx_guard (
       end
       if (pbw_close && pbw_ready) begin
         pbw_close <= 1'b0;
-      end else if (pbw_open && !slice_rst_n) begin
+      end else if (pbw_open && !pbw_slice_rst_n) begin
         pbw_close <= 1'b1;
       end
     end

@@ -238,9 +238,9 @@ module ifd_top
 
   // Top control
   logic                                 core_rst_n;
-  logic                                 drain;
+  logic [7:4]                           drain;
   logic [7:4]                           iso_enable;
-  logic                                 sw_rst_n;
+  logic [7:4]                           sw_rst_n;
   logic [7:4]                           rx_open;
   logic [7:4]                           pbw_open;
   logic                                 cfg_wr_valid;
@@ -254,8 +254,13 @@ module ifd_top
     .rst_n_sync(core_rst_n)
   );
 
-  // One reset register per slice, each placed beside its slice. The keep
-  // attribute stops synthesis from merging the registers that share an input.
+  // One reset register per slice, each placed beside its slice, and for the
+  // switched slices two more for the guard's receive and buffer-write sides.
+  // The keep attribute stops synthesis from merging the registers that share
+  // an input.
+  logic [7:4] guard_rx_slice_rst_n;
+  logic [7:4] guard_pbw_slice_rst_n;
+
   for (genvar n = 0; n < SLICES; n++) begin : g_slice_reset
     if (n < 4) begin : g_always_on
       (* keep *)
@@ -265,7 +270,17 @@ module ifd_top
     end else begin : g_switched
       (* keep *)
       always_ff @(posedge clk_core) begin
-        slice_rst_n[n] <= core_rst_n && sw_rst_n;
+        slice_rst_n[n] <= core_rst_n && sw_rst_n[n];
+      end
+
+      (* keep *)
+      always_ff @(posedge clk_core) begin
+        guard_rx_slice_rst_n[n] <= core_rst_n && sw_rst_n[n];
+      end
+
+      (* keep *)
+      always_ff @(posedge clk_core) begin
+        guard_pbw_slice_rst_n[n] <= core_rst_n && sw_rst_n[n];
       end
     end
   end
@@ -276,7 +291,8 @@ module ifd_top
   // die. The units then leave reset on the same edge as the slices.
   logic             xbar_rst_n;
   logic             bcast_rst_n;
-  logic [7:4]       guard_rst_n;
+  logic [7:4]       guard_rx_rst_n;
+  logic [7:4]       guard_pbw_rst_n;
 
   (* keep *)
   always_ff @(posedge clk_core) begin
@@ -291,7 +307,12 @@ module ifd_top
   for (genvar n = 4; n < SLICES; n++) begin : g_guard_reset
     (* keep *)
     always_ff @(posedge clk_core) begin
-      guard_rst_n[n] <= core_rst_n;
+      guard_rx_rst_n[n] <= core_rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      guard_pbw_rst_n[n] <= core_rst_n;
     end
   end
 
@@ -365,9 +386,11 @@ module ifd_top
   for (genvar n = 4; n < SLICES; n++) begin : g_guard
     ifd_rx_guard u_rx_guard (
       .clk_core(clk_core),
-      .rst_n(guard_rst_n[n]),
-      .slice_rst_n(slice_rst_n[n]),
-      .drain(drain),
+      .rx_rst_n(guard_rx_rst_n[n]),
+      .rx_slice_rst_n(guard_rx_slice_rst_n[n]),
+      .pbw_rst_n(guard_pbw_rst_n[n]),
+      .pbw_slice_rst_n(guard_pbw_slice_rst_n[n]),
+      .drain(drain[n]),
       .iso(iso_enable[n]),
       .rx_tvalid(rx_tvalid[n]),
       .rx_tlast(rx_tlast[n]),

@@ -21,11 +21,12 @@ module ifd_top_tb;
   localparam int CROSSBAR_HELD = XBAR_FIFO_DEPTH + 1;
 
   // A slice raises rx_tready in the 257th cycle after it leaves reset, which is on the third
-  // edge after rst_n rises (slices 4 to 7 one edge later) or the second after pc_sw_rst_n
+  // edge after rst_n rises (slices 4 to 7 two edges later) or the third after pc_sw_rst_n
   // rises. The bench counts from the first edge at which it sees the input high and sees
   // the output one edge after it changes, so the two offsets cancel.
   localparam int CHIP_READY = 3 + CLEAR_CYCLES + 1;
-  localparam int SLICE_READY = 2 + CLEAR_CYCLES + 1;
+  localparam int SLICE_READY = 3 + CLEAR_CYCLES + 1;
+  localparam int SWITCHED_LAG = 2;
   localparam int LATENCY_LIMIT = 24;
   localparam real PACKET_CYCLES_LIMIT = 4.0;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -477,7 +478,7 @@ module ifd_top_tb;
   endtask
 
   function automatic bit chip_blocked(int s);
-    return !rst_n || cycle < chip_release + CHIP_READY + (s >= 4);
+    return !rst_n || cycle < chip_release + CHIP_READY + (s >= 4 ? SWITCHED_LAG : 0);
   endfunction
 
   function automatic bit slice_blocked(int s);
@@ -494,7 +495,7 @@ module ifd_top_tb;
         continue;
       if ((chip_blocked(s) || slice_blocked(s)) && !finishing && rx_tready[s] !== 1'b0)
         fail($sformatf("rx%0d_tready is %b before the slice's sweep has ended", s, rx_tready[s]));
-      if (cycle == chip_release + CHIP_READY + (s >= 4) && free && rx_tready[s] !== 1'b1)
+      if (cycle == chip_release + CHIP_READY + (s >= 4 ? SWITCHED_LAG : 0) && free && rx_tready[s] !== 1'b1)
         fail($sformatf("rx%0d_tready is %b when the slice's sweep has ended", s, rx_tready[s]));
     end
   endtask

@@ -9,4 +9,14 @@ set clock_wire_layer M5
 
 # The SRAM clock pins come off the net before the tree is built and join the register
 # tree after it. Left on, they get a macro tree of their own that arrives too early.
-set sram_clock_pin clk
+set macro_clock_pins {fakeram_256x64 clk}
+set macro_clock_advance 0
+set macro_clock_tolerance 15
+
+# Clock gates drive at most 16 registers each, on the kit's x4 gate
+set clock_gate_group 16
+set clock_gate_leaf_cell ICGx4_ASAP7_75t_L
+
+# Leaf clusters of at most 20 sinks within 40 um
+set clock_cluster_size 20
+set clock_cluster_diameter 40

@@ -14,6 +14,9 @@ set flop_cell DFFHQNx1
 set scan_cell SDFHx1
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 8
+
+# Registers that load on nearly every beat, whose enable also arrives late, stay ungated
+set clock_gate_exclude {u_buf.head u_buf.skid}
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
@@ -33,8 +36,8 @@ set scan_enable_tree {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 8.0}
 
 # Floorplan. The core starts 2.16 um up, a multiple of both the row height and the M4
 # pitch, so that SRAMs flush with its south edge have their pins on track.
-set die_area {0 0 88 176}
-set core_area {1.08 2.16 86.92 173.88}
+set die_area {0 0 90 180}
+set core_area {1.08 2.16 88.92 177.66}
 set macro_halo {2.0 1.08}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -46,3 +49,13 @@ set layer_adjustment 0.25
 
 # Placement
 set place_density 0.60
+
+# Repair margins after the tree, in ps
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 30
+
+# Routing and finishing
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set netlist_skip_cells {TAPCELL* FILLER*}

@@ -60,6 +60,11 @@ source $::env(BLOCK_DIR)/regions.tcl
 foreach {pair patterns} $channel_regions {
   add_region channel_[join $pair _] [channel_box {*}$pair] $patterns
 }
+set west_dbu {}
+foreach value $west_box {
+  lappend west_dbu [expr {round($value * $dbu)}]
+}
+add_region west_control $west_dbu $west_units
 set slice_top [[[dict get $slices 0] getBBox] yMax]
 
 # Section of an edge that holds the pins of a slice that match the pattern, found from

@@ -24,7 +24,7 @@ foreach index $switched_slices {
 # Offsets count from the grid's south-west corner to the middle of the first VDD_AO strap.
 # M7 straps at 3.5 and 8.5 um in every 10 um put one of each net in every channel's rows
 # and none across a slice's east or west edge. The mesh straps are 1.6 um wide every 2 um,
-# with gaps at 406 um in x and 183.02 um in y where the areas are cut. M6 is used only over
+# with gaps at 407 um in x and 187.02 um in y where the areas are cut. M6 is used only over
 # the slices, every 2.75 um from 1.375 um, because M6 straps over the rows blocked the via
 # stacks from the rails to M7 (PDN-0179).
 set_voltage_domain -name CORE -power VDD_AO -ground VSS
@@ -33,7 +33,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10 -offset 2.42
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 4 -offset 0.94
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 4 -offset 1.92
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 4 -offset 0.92
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}

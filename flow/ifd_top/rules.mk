@@ -17,7 +17,7 @@ SLICE_DB      = $(firstword $(wildcard $(addprefix $(SLICE_BUILD)/,6_final.odb 5
 SLICE_LEF    := $(SLICE_VIEWS)/ifd_slice.lef
 SLICE_LIB    := $(SLICE_VIEWS)/ifd_slice_slow.lib
 
-.PHONY: slice-abstract top-synth top-floorplan top-place top-report
+.PHONY: slice-abstract top-synth top-floorplan top-place top-report top-cts top-grt top-route top-finish
 
 # LEF and Liberty views from the newest slice database, one session a corner
 slice-abstract:
@@ -56,14 +56,26 @@ top-place: top-floorplan
 	@$(MAKE) --no-print-directory top-report
 
 top-report:
-	@for mode in $(TOP_MODES); do \
-	  $(RUN) "top report $$mode" $(TOP_BUILD)/reports/3_place.$$mode.rpt "$(TOP_SETTINGS)" \
-	    $(TOP_BUILD)/3_place.odb $(SLICE_LIB) $(TOP_DIR)/report_stage.tcl $(TOP_LIBRARY) $(TOP_SDC) -- \
-	    sh -c "env $(TOP_ENV) DB=3_place MODE=$$mode $(OPENROAD) -log $(TOP_BUILD)/logs/3_place.$$mode.log $(TOP_DIR)/report_stage.tcl > /dev/null" \
-	  || exit 1; \
-	  echo "$$mode: `tr '\n' ' ' < $(TOP_BUILD)/reports/3_place.$$mode.rpt`"; \
-	done
+	@$(MAKE) --no-print-directory report DB=3_place $(TOP_VARS)
 	@$(RUN) "top picture" $(TOP_BUILD)/reports/3_place.png "$(TOP_SETTINGS)" \
 	  $(TOP_BUILD)/3_place.odb flow/picture.tcl -- \
 	  sh -c "env QT_QPA_PLATFORM=offscreen DB=$(TOP_BUILD)/3_place.odb OUT=$(TOP_BUILD)/reports/3_place.png WIDTH=6000 \
 	    openroad -no_init -threads $(THREADS) -gui flow/picture.tcl > $(TOP_BUILD)/logs/3_place.picture.log 2>&1"
+
+# Clock tree to GDS with the library's stages, on the slice's views of each corner and
+# its GDS
+TOP_VARS = BLOCK=ifd_top BUILD=$(TOP_BUILD) BLOCK_DIR=$(TOP_DIR) SDC_DIR=constraints/ifd_top \
+  VIEWS_IN="$(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/ifd_slice_fast.lib" \
+  LEFS_GDS="$(LEFS_GDS) $(SLICE_LEF)" GDS_IN=$(SLICE_BUILD)/6_final.gds
+
+top-cts: top-place
+	@$(MAKE) --no-print-directory cts-stage $(TOP_VARS)
+
+top-grt: top-cts
+	@$(MAKE) --no-print-directory grt-stage $(TOP_VARS)
+
+top-route: top-grt
+	@$(MAKE) --no-print-directory route-stage $(TOP_VARS)
+
+top-finish: top-route
+	@$(MAKE) --no-print-directory finish-stage gds-stage $(TOP_VARS)

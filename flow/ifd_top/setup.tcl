@@ -17,6 +17,7 @@ set flop_cell DFFHQNx1
 set scan_cell SDFHx1
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 8
+set clock_gate_exclude {}
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
@@ -35,8 +36,8 @@ set scan_exclude {u_reset_sync.* *iso_sample* *iso_enable*}
 set scan_enable_tree {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 8.0}
 
 # Floorplan
-set die_area {0 0 812 203}
-set core_area {1.08 1.08 810.918 201.69}
+set die_area {0 0 812 208}
+set core_area {1.08 1.08 810.918 206.82}
 set slice_origin {12 6}
 set slice_pitch 100
 set macro_halo {1.08 1.08}
@@ -52,6 +53,14 @@ set channel_regions {
   {5 6} {u_nb_pipe.stage2*}
 }
 set channel_lane 4.0
+
+# The power-control registers that sample or drive a pin on the west edge stay in the
+# rows beside those pins, or their loads in the east half pull them away (um)
+set west_units {
+  u_pwr_ctrl.iso_sample* u_pwr_ctrl.drain_sample* u_pwr_ctrl.drain_gather*
+  u_pwr_ctrl.pc_sw_idle* u_pwr_ctrl.drain_late* u_pwr_ctrl.sw_rst_sample*
+}
+set west_box {1.08 130 10.9 206.82}
 set strip_units {u_desc_xbar.* u_cfg_bcast.* u_iso_clamps.*pbw_*}
 
 # Power: the switched supply feeds slices 4 to 7, and bumps sit on a 50 um grid
@@ -66,3 +75,13 @@ set layer_adjustment 0.25
 
 # Placement
 set place_density 0.60
+
+# Repair margins after the tree, in ps
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 30
+
+# Routing and finishing
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set netlist_skip_cells {TAPCELL* FILLER*}

@@ -1,0 +1,35 @@
+# Global routing stage: routes, then setup and hold repair on routed parasitics
+source flow/lib.tcl
+
+read_platform_corners {SS FF}
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+set mode [lindex $modes 0]
+read_mode_sdc $mode
+free_scan_en
+set_layers
+set_dont_use $dont_use
+source $::env(BLOCK_DIR)/clock.tcl
+
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair on the global routes, then legalize and reroute only what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+save_stage 5_1_grt
