@@ -24,13 +24,14 @@ LIBRARY  := flow/lib.tcl $(PLATFORM)
 SDC      := $(wildcard $(SDC_DIR)/*.sdc)
 LOG       = $(BUILD)/logs/$(1).log
 
-.PHONY: help synth floorplan place report cts route finish abstract ci-flow clean-block
+.PHONY: help synth floorplan place report cts grt route finish abstract ci-flow clean-block \
+  cts-stage grt-stage route-stage finish-stage gds-stage
 
 help:
 	@echo "make synth|floorplan|place|report [BLOCK=ifd_slice] [THREADS=4]"
 	@echo "make ci-flow        ifd_slice through placement, failing on any flow check"
 	@echo "make abstract [CORNERS=SS TT FF]"
-	@echo "make cts|route|finish   later stages, not part of the flow yet"
+	@echo "make cts|grt|route|finish [BLOCK=ifd_slice]   clock tree to GDS"
 
 # Synthesis
 synth:
@@ -55,15 +56,59 @@ place: floorplan
 report:
 	@for mode in $(MODES); do \
 	  STAGE_LOG=$(BUILD)/logs/$(DB).$$mode.log $(RUN) "report $$mode" $(BUILD)/reports/$(DB).$$mode.rpt "$(SETTINGS)" \
-	    $(BUILD)/$(DB).odb flow/report.tcl $(LIBRARY) $(SDC) -- \
+	    $(BUILD)/$(DB).odb flow/report.tcl $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
 	    env DB=$(DB) MODE=$$mode $(OPENROAD) flow/report.tcl \
 	  || exit 1; \
 	  echo "$$mode: `tr '\n' ' ' < $(BUILD)/reports/$(DB).$$mode.rpt`"; \
 	done
 
-# Later stages: each stops with a message until it is written
-cts route finish:
-	@$(OPENROAD) flow/$@.tcl
+# Clock tree, global route, detailed route and finishing, each from the stage before.
+# The *-stage targets run one stage alone, for the top's rules too.
+KIT       := $(FLOW_HOME)/platforms/asap7
+GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS_GDS  ?= $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeram_256x64.lef
+VIEWS_IN  ?=
+GDS_IN    ?=
+
+cts: place
+	@$(MAKE) --no-print-directory cts-stage
+
+grt: cts
+	@$(MAKE) --no-print-directory grt-stage
+
+route: grt
+	@$(MAKE) --no-print-directory route-stage
+
+finish: route
+	@$(MAKE) --no-print-directory finish-stage gds-stage
+
+cts-stage:
+	@STAGE_LOG=$(call LOG,4_cts) $(RUN) cts $(BUILD)/4_cts.odb "$(SETTINGS)" \
+	  $(BUILD)/3_place.odb flow/cts.tcl $(BLOCK_DIR)/clock.tcl $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
+	  $(OPENROAD) flow/cts.tcl
+	@$(MAKE) --no-print-directory report DB=4_cts
+
+grt-stage:
+	@STAGE_LOG=$(call LOG,5_1_grt) $(RUN) grt $(BUILD)/5_1_grt.odb "$(SETTINGS)" \
+	  $(BUILD)/4_cts.odb flow/grt.tcl $(BLOCK_DIR)/clock.tcl $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
+	  $(OPENROAD) flow/grt.tcl
+	@$(MAKE) --no-print-directory report DB=5_1_grt
+
+route-stage:
+	@STAGE_LOG=$(call LOG,5_route) $(RUN) route $(BUILD)/5_route.odb "$(SETTINGS)" \
+	  $(BUILD)/5_1_grt.odb flow/route.tcl $(LIBRARY) $(VIEWS_IN) -- \
+	  $(OPENROAD) flow/route.tcl
+
+finish-stage:
+	@STAGE_LOG=$(call LOG,6_final) $(RUN) finish $(BUILD)/6_final.odb "$(SETTINGS)" \
+	  $(BUILD)/5_route.odb flow/finish.tcl $(LIBRARY) $(VIEWS_IN) -- \
+	  $(OPENROAD) flow/finish.tcl
+	@$(MAKE) --no-print-directory report DB=6_final
+
+gds-stage:
+	@STAGE_LOG=$(call LOG,6_gds) $(RUN) gds $(BUILD)/6_final.gds "$(SETTINGS)" \
+	  $(BUILD)/6_final.def flow/gds.sh $(GDS_IN) -- \
+	  flow/gds.sh $(BUILD) $(BLOCK) "$(LEFS_GDS)" "$(GDS_CELLS) $(GDS_IN)"
 
 # Abstract views of the newest database, one session a corner, so that no corner takes
 # another's timing
@@ -111,3 +156,104 @@ check-upf:
 	@UPF=upf/ifd_top.upf BUILD=build/ifd_top BLOCK_DIR=flow/ifd_top $(OPENROAD) flow/check_upf.tcl > build/ifd_top/logs/check_upf.log 2>&1 \
 	  || { tail -5 build/ifd_top/logs/check_upf.log; exit 1; }
 	@tail -1 build/ifd_top/logs/check_upf.log
+
+# SLVT share, utilization and clock tree of a block's database, 6_final unless DB is given.
+# A second run on the same database allows no SLVT cell and must fail.
+MEASURE_DB = $(if $(filter command line environment,$(origin DB)),$(DB),6_final)
+
+.PHONY: measure flat-timing
+measure:
+	@mkdir -p $(BUILD)/logs build/measure
+	@DB=$(MEASURE_DB) $(OPENROAD) flow/measure.tcl > $(BUILD)/logs/measure.log 2>&1; status=$$?; \
+	  grep -E '^(ok|OPEN|FAIL|note|MEASURE) |ERROR' $(BUILD)/logs/measure.log; exit $$status
+	@DB=$(MEASURE_DB) SLVT_LIMIT=0 MEASURE_REPORT=build/measure/$(BLOCK).no_slvt.rpt $(OPENROAD) flow/measure.tcl \
+	  > build/measure/$(BLOCK).no_slvt.log 2>&1; \
+	if grep -q '^MEASURE FAIL: .*slvt_share' build/measure/$(BLOCK).no_slvt.log; then \
+	  echo "no-SLVT run rejected: `grep '^FAIL' build/measure/$(BLOCK).no_slvt.log`"; \
+	else \
+	  echo "measure: the run that allows no SLVT cell did not fail on it"; exit 1; \
+	fi
+
+# Flat timing of the top with every slice copy, from signoff's netlists and parasitics
+# unless FLAT_TOP and FLAT_SLICE name other folders of that layout. One session a mode
+# and corner, THREADS at a time. A session whose slice SPEF is missing must fail.
+FLAT_TOP   ?= build/signoff/ifd_top
+FLAT_SLICE ?= build/signoff/ifd_slice
+FLAT_DIR   ?= build/flat_timing
+FLAT_RUNS  := func.SS swoff.SS shift.SS func.FF swoff.FF shift.FF
+FLAT_ENV    = BUILD=build/ifd_slice BLOCK_DIR=flow/ifd_slice SDC_DIR=constraints/ifd_top \
+              FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) FLAT_DIR=$(FLAT_DIR)
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.rpt
+	@if env $(FLAT_ENV) MODE=func CORNER=SS FLAT_SLICE_SPEF=$(FLAT_DIR)/missing.spef \
+	    sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_DIR)/missing_spef.log 2>&1; then \
+	  echo "flat-timing: a session without the slice SPEF passed"; exit 1; \
+	else \
+	  echo "missing SPEF rejected: `grep '^FAIL' $(FLAT_DIR)/missing_spef.log`"; \
+	fi
+	@$(MAKE) --no-print-directory -j$(THREADS) $(addprefix flat-session-,$(FLAT_RUNS))
+	@python3 flow/flat_summary.py $(FLAT_DIR) $(FLAT_RUNS)
+
+flat-session-%:
+	@run=$*; env $(FLAT_ENV) MODE=$${run%.*} CORNER=$${run#*.} sta -no_init -no_splash -exit flow/flat_timing.tcl \
+	  > $(FLAT_DIR)/$*.log 2>&1 \
+	  || { grep -E '^FAIL|^Error' $(FLAT_DIR)/$*.log || tail -3 $(FLAT_DIR)/$*.log; echo "flat-timing: session $* failed"; exit 1; }
+	@grep -h '^$*' $(FLAT_DIR)/$*.log
+
+# Gate-level simulations of the final netlists: scan shift through every chain, and slices 4
+# to 7 unknown under isolation. SLICE_NETLIST and TOP_NETLIST name other netlists, and
+# SLICE_DB and TOP_DB databases to write them from.
+.PHONY: scan-flush isolation
+scan-flush:
+	@tests/scan/run.sh
+
+isolation:
+	@tests/isolation/run.sh
+
+# Every level from a clean checkout to GDS, then the sign-off command and the project's own
+# scripts, each run to its end. It takes hours and runs outside CI.
+SIGNOFF_STEPS := signoff-slice signoff-top fourstate scan-flush isolation check-floorplan check-upf \
+  measure-slice measure-top flat-timing ir-map
+
+.PHONY: signoff build-all $(SIGNOFF_STEPS)
+signoff: build-all
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+build-all:
+	@$(MAKE) --no-print-directory finish BLOCK=ifd_slice
+	@$(MAKE) --no-print-directory slice-abstract
+	@$(MAKE) --no-print-directory top-finish
+
+signoff-slice:
+	@signoff run signoff/ifd_slice.toml -j $(THREADS)
+
+signoff-top:
+	@signoff run signoff/ifd_top.toml -j $(THREADS)
+
+measure-slice:
+	@$(MAKE) --no-print-directory measure BLOCK=ifd_slice
+
+measure-top:
+	@$(MAKE) --no-print-directory measure BLOCK=ifd_top BUILD=build/ifd_top BLOCK_DIR=flow/ifd_top SDC_DIR=constraints/ifd_top
+
+# IR-drop maps of each rail of both levels from signoff's node voltages at the typical
+# corner (0.7 V). A copy with one damaged line must fail.
+.PHONY: ir-map
+ir-map:
+	@for level in ifd_slice ifd_top; do \
+	  python3 flow/ir_map.py build/signoff/$$level/ir build/ir_map/$$level 0.7 || exit 1; \
+	done
+	@mkdir -p build/ir_map/damaged
+	@first=`ls build/signoff/ifd_slice/ir/*.voltage.csv | head -1`; \
+	  sed '3s/^.*$$/not,a,node/' $$first > build/ir_map/damaged/VDD.voltage.csv
+	@if python3 flow/ir_map.py build/ir_map/damaged build/ir_map/damaged 0.7 > build/ir_map/damaged.log; then \
+	  echo "ir-map: a damaged voltage file passed"; exit 1; \
+	else \
+	  echo "damaged voltage file rejected: `tail -1 build/ir_map/damaged.log`"; \
+	fi

@@ -310,6 +310,32 @@ The neighbour bus stages sit in the channels between slices 2 and 3 and between 
 and 6, where the top owns every layer, so the bus drops from M6 to its flops without taking
 M7 over a slice. The legs are about 306, 300 and 206 um.
 
+A few registers have a placement region of their own. In the slice, the buffer writer's
+head and skid registers (293 bits each) sit in one block between the SRAM columns, because
+``head_load`` depends on ``pbw_ready`` and must reach all of them late in the cycle. In the
+top, the reset synchronizer and the registers that sample ``pc_sw_drain``, ``pc_sw_iso``
+and ``pc_sw_rst_n`` sit in the channel between slices 3 and 4, half-way between the
+power-control pins and the farthest switched slice. The registers that drive
+``pc_sw_idle`` sit beside the pins on the west edge.
+
+Clock trees
+-----------
+
+Each level has one tree from its ``clk_core`` port, routed on M5 and estimated with that
+layer's resistance. The RTL gates the clock of registers that hold for many cycles (the
+window slots, the descriptor queue, the fragment tracker's packet state and the
+configuration handler), and synthesis adds a gate for any other enable of eight or more
+registers on the port's clock. Registers that load on nearly every beat stay ungated: the
+indirection entries, and the head and skid registers, whose enable arrives late.
+
+Before the tree is built, every gate with more than 16 registers is copied, so that each
+copy drives up to 16 nearby registers directly and no gate has a tree of its own behind
+it. The tree builder then balances the ungated registers against the gates' own delay.
+The SRAM clock pins are taken off the net before the tree is built, and each is then joined
+to the nearest leaf net that arrives within 15 ps of the registers' median, so the SRAMs
+are clocked with the registers around them. At the top the slices are sinks of the same
+tree, and their views give the tree builder each slice's insertion delay.
+
 Sizes and margins
 -----------------
 

@@ -153,6 +153,28 @@ proc place_edge_pins {patterns edge from to layer} {
   return [llength $names]
 }
 
+# Placement region: instances by name pattern, kept inside one box (database units)
+proc add_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach pattern $patterns {
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      utl::error FLW 52 "no instance matches $pattern"
+    }
+    utl::info FLW 53 "$members instances of $pattern in $name"
+  }
+}
+
 # Macros inside the core, apart, and on the row and M4 track grid
 proc check_macros {} {
   set block [ord::get_db_block]

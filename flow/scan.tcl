@@ -143,7 +143,8 @@ proc scan_stitch {scan_cell chains {first 0} {column_width 5.4}} {
 }
 
 # Two-level buffer tree for scan_en: one buffer for the SE pins of each square tile and
-# one for each row of tiles. Left to repair, its thousands of loads get one chain of
+# one for each row of tiles. A net never takes its buffer's name, because a parasitics
+# reader would take the net's nodes for the buffer's pins. Left to repair, its thousands of loads get one chain of
 # buffers along their Steiner tree, 2 ns deep on the slice.
 proc scan_enable_tree {leaf_cell row_cell tile} {
   set block [ord::get_db_block]
@@ -167,7 +168,7 @@ proc scan_enable_tree {leaf_cell row_cell tile} {
     lassign $key row column
     set name scan_en_tile_${row}_$column
     set buffer [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -187,7 +188,7 @@ proc scan_enable_tree {leaf_cell row_cell tile} {
   dict for {row leaves} $rows {
     set name scan_en_row_$row
     set buffer [odb::dbInst_create $block $row_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach leaf $leaves {

@@ -39,6 +39,11 @@ set scan_enable_tree {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 8.0}
 set die_area {0 0 90 180}
 set core_area {1.08 2.16 88.92 177.66}
 set macro_halo {2.0 1.08}
+
+# The buffer writer's head and skid registers in one block between the SRAM columns, so
+# that the late head_load reaches all 293 of them over short wires (um)
+set buffer_units {u_buf.head* u_buf.skid*}
+set buffer_box {22 110 68 160}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -52,7 +57,7 @@ set place_density 0.60
 
 # Repair margins after the tree, in ps
 set setup_margin 10
-set hold_margin 15
+set hold_margin 8
 set hold_buffer_percent 30
 
 # Routing and finishing

@@ -7,11 +7,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # against the platform's estimate of 51
 set clock_wire_layer M5
 
-# The slices' clock pins join the register tree by hand after the tree is built. A slice's
-# registers sit its own insertion delay behind its pin, so the pin is fed that much earlier
-# than the top's registers. The tree builder would give the slices a macro tree of their own.
-set macro_clock_pins {ifd_slice clk_core}
-set macro_clock_advance 270
+# The slices stay on the tree as sinks. Their views give the tree builder their own
+# insertion delay, which it balances against the top's registers.
+set macro_clock_pins {}
+set macro_clock_advance 0
 set macro_clock_tolerance 20
 
 set clock_gate_group 16

@@ -60,11 +60,9 @@ source $::env(BLOCK_DIR)/regions.tcl
 foreach {pair patterns} $channel_regions {
   add_region channel_[join $pair _] [channel_box {*}$pair] $patterns
 }
-set west_dbu {}
-foreach value $west_box {
-  lappend west_dbu [expr {round($value * $dbu)}]
+foreach {name box units} [list west_control $west_box $west_units centre_control $centre_box $centre_units] {
+  add_region $name [lmap value $box {expr {round($value * $dbu)}}] $units
 }
-add_region west_control $west_dbu $west_units
 set slice_top [[[dict get $slices 0] getBBox] yMax]
 
 # Section of an edge that holds the pins of a slice that match the pattern, found from

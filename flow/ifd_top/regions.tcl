@@ -1,25 +1,4 @@
-# Placement regions of the top: instances by name pattern, kept inside one box
-
-proc add_region {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  foreach pattern $patterns {
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-      }
-    }
-    if {$members == 0} {
-      utl::error FLW 52 "no instance matches $pattern"
-    }
-    utl::info FLW 53 "$members instances of $pattern in $name"
-  }
-}
+# Boxes of the top's placement regions
 
 # Rows of the channel between two slices, in database units, up to the lane that stays
 # open on its east side

@@ -47,6 +47,8 @@ top-floorplan: top-synth slice-abstract
 	  $(TOP_DIR)/floorplan_stage.tcl $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/regions.tcl $(TOP_DIR)/power_grid.tcl \
 	  $(TOP_LIBRARY) $(TOP_SDC) -- \
 	  sh -c "env $(TOP_ENV) $(OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log $(TOP_DIR)/floorplan_stage.tcl > /dev/null"
+	@cmp -s $(TOP_BUILD)/power_sources.toml signoff/ifd_top.power.toml \
+	  || { echo "top-floorplan: the bumps moved; copy $(TOP_BUILD)/power_sources.toml to signoff/ifd_top.power.toml"; exit 1; }
 
 # The top's own cells around the fixed slices, then timing in every mode and a picture
 top-place: top-floorplan

@@ -54,13 +54,17 @@ set channel_regions {
 }
 set channel_lane 4.0
 
-# The power-control registers that sample or drive a pin on the west edge stay in the
-# rows beside those pins, or their loads in the east half pull them away (um)
-set west_units {
-  u_pwr_ctrl.iso_sample* u_pwr_ctrl.drain_sample* u_pwr_ctrl.drain_gather*
-  u_pwr_ctrl.pc_sw_idle* u_pwr_ctrl.drain_late* u_pwr_ctrl.sw_rst_sample*
+# The power-control registers that drive a pin on the west edge stay in the rows beside
+# those pins, and the reset synchronizer and the registers that sample the power-control
+# inputs in the channel between slices 3 and 4, half-way to every switched slice. Left
+# free, their loads in the east half pull them apart. A region shuts out every other cell,
+# so each box is small and leaves a lane beside it for the buffers of passing nets (um).
+set west_units {u_pwr_ctrl.drain_gather* u_pwr_ctrl.drain_late* u_pwr_ctrl.pc_sw_idle*}
+set west_box {1.08 150 5.4 166}
+set centre_units {
+  u_reset_sync.* u_pwr_ctrl.iso_sample* u_pwr_ctrl.drain_sample* u_pwr_ctrl.sw_rst_sample*
 }
-set west_box {1.08 130 10.9 206.82}
+set centre_box {403.08 140 406.92 156}
 set strip_units {u_desc_xbar.* u_cfg_bcast.* u_iso_clamps.*pbw_*}
 
 # Power: the switched supply feeds slices 4 to 7, and bumps sit on a 50 um grid
@@ -78,7 +82,7 @@ set place_density 0.60
 
 # Repair margins after the tree, in ps
 set setup_margin 10
-set hold_margin 15
+set hold_margin 8
 set hold_buffer_percent 30
 
 # Routing and finishing
