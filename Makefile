@@ -24,7 +24,7 @@ LIBRARY  := flow/lib.tcl $(PLATFORM)
 SDC      := $(wildcard $(SDC_DIR)/*.sdc)
 LOG       = $(BUILD)/logs/$(1).log
 
-.PHONY: help synth floorplan place report cts grt route finish abstract ci-flow clean-block \
+.PHONY: help synth floorplan place report cts grt route finish abstract views ci-flow clean-block \
   cts-stage grt-stage route-stage finish-stage gds-stage
 
 help:
@@ -116,6 +116,16 @@ abstract:
 	@for corner in $(CORNERS); do \
 	  env CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(BUILD)/logs/abstract.$$corner.log 2>&1 || exit 1; \
 	done
+
+# Hand-off views of a finished block: LEF, Liberty of each corner, netlist, parasitics,
+# constraints of each mode and GDS, all in $(BUILD)/views
+views: finish
+	@$(MAKE) --no-print-directory abstract
+	@for mode in $(MODES); do \
+	  env MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc.$$mode.log 2>&1 || exit 1; \
+	done
+	@cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/views/
+	@ls $(BUILD)/views
 
 ci-flow:
 	@$(MAKE) --no-print-directory place BLOCK=ifd_slice

@@ -333,8 +333,17 @@ copy drives up to 16 nearby registers directly and no gate has a tree of its own
 it. The tree builder then balances the ungated registers against the gates' own delay.
 The SRAM clock pins are taken off the net before the tree is built, and each is then joined
 to the nearest leaf net that arrives within 15 ps of the registers' median, so the SRAMs
-are clocked with the registers around them. At the top the slices are sinks of the same
-tree, and their views give the tree builder each slice's insertion delay.
+are clocked with the registers around them.
+
+At the top, a slice's registers sit about 292 ps behind its clock pin at SS, the mean
+arrival of the slice's own tree. The slices' pins therefore come off the net before the
+top's tree is built and get a tree of their own: a buffer beside the clock port feeds an
+H-tree along the strip, with its root half-way between slices 3 and 4 and buffers above
+the middle of each half, each quarter and each pair of slices, so that every slice pin is
+the same wire length from the root. The top's own tree hangs behind a chain of buffers that
+also starts beside the port, and the chain is made long enough that the top's registers
+arrive 292 ps after the slices' pins. Both levels' registers then see the clock at about
+the same time, which is what the slices' port budgets assume.
 
 Sizes and margins
 -----------------

@@ -30,7 +30,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -clk_nets [$root getName]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-hang_on_register_tree $held $macro_clock_advance $macro_clock_tolerance
+if {[llength [info procs clock_macros]]} {
+  clock_macros $held
+} else {
+  hang_on_register_tree $held $macro_clock_advance $macro_clock_tolerance
+}
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -43,7 +47,10 @@ estimate_parasitics -placement
 report_clock_tree $build/reports/4_cts.clock.rpt
 
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold repair that runs out of its buffer allowance leaves the rest for the report
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 65 "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

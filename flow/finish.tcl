@@ -1,4 +1,4 @@
-# Finishing stage: fill, final database, netlist, DEF and parasitics of each corner
+# Finishing stage: fill, final database, netlist, DEF and parasitics (the kit has one RC set)
 source flow/lib.tcl
 
 read_platform_corners {SS FF}
@@ -16,6 +16,4 @@ write_verilog -remove_cells $netlist_skip_cells $build/6_final.v
 set_layers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {SS FF} {
-  write_spef -corner $corner $build/6_final.$corner.spef
-}
+write_spef $build/6_final.spef

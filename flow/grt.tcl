@@ -22,7 +22,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold repair that runs out of its buffer allowance leaves the rest for the report
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 65 "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt

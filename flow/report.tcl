@@ -15,6 +15,8 @@ if {$mode in $gates_open_modes} {
 set_layers
 switch $database {
   3_place - 4_cts {
+    source $::env(BLOCK_DIR)/clock.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
   }
   5_1_grt {

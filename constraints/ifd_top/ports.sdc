@@ -45,8 +45,9 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # controller reads scan_out only in shift, where test_clk times the same paths.
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# rst_n is asynchronous and reaches only the reset synchronizer
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# rst_n is asynchronous and reaches only the reset synchronizer. Its bound counts from the
+# clock's source, because the registers' mean arrival means nothing to an asynchronous pin.
+set_input_delay 0 -clock clk_core [get_ports rst_n]
 # The asynchronous reset keeps a bound of one period to the synchronizer's clear pins
 set_max_delay 839.8 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer releases on its own clock edge, so the reset has no hold check

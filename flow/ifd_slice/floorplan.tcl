@@ -67,8 +67,6 @@ if {$placed != [llength [$block getBTerms]]} {
   utl::error FLW 21 "$placed of [llength [$block getBTerms]] pins placed"
 }
 
-add_region buffer_registers [lmap value $buffer_box {expr {round($value * $dbu)}}] $buffer_units
-
 # Taps. The SRAMs touch the core edge, so no row beside them is too short for a tap.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y

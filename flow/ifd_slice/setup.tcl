@@ -39,11 +39,6 @@ set scan_enable_tree {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 8.0}
 set die_area {0 0 90 180}
 set core_area {1.08 2.16 88.92 177.66}
 set macro_halo {2.0 1.08}
-
-# The buffer writer's head and skid registers in one block between the SRAM columns, so
-# that the late head_load reaches all 293 of them over short wires (um)
-set buffer_units {u_buf.head* u_buf.skid*}
-set buffer_box {22 110 68 160}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -61,6 +56,9 @@ set hold_margin 8
 set hold_buffer_percent 30
 
 # Routing and finishing
-set route_iterations 64
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_iterations 20
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set netlist_skip_cells {TAPCELL* FILLER*}

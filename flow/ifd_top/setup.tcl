@@ -86,6 +86,9 @@ set hold_margin 8
 set hold_buffer_percent 30
 
 # Routing and finishing
-set route_iterations 64
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_iterations 20
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set netlist_skip_cells {TAPCELL* FILLER*}
