@@ -310,13 +310,11 @@ The neighbour bus stages sit in the channels between slices 2 and 3 and between 
 and 6, where the top owns every layer, so the bus drops from M6 to its flops without taking
 M7 over a slice. The legs are about 306, 300 and 206 um.
 
-A few registers have a placement region of their own. In the slice, the buffer writer's
-head and skid registers (293 bits each) sit in one block between the SRAM columns, because
-``head_load`` depends on ``pbw_ready`` and must reach all of them late in the cycle. In the
-top, the reset synchronizer and the registers that sample ``pc_sw_drain``, ``pc_sw_iso``
-and ``pc_sw_rst_n`` sit in the channel between slices 3 and 4, half-way between the
-power-control pins and the farthest switched slice. The registers that drive
-``pc_sw_idle`` sit beside the pins on the west edge.
+A few of the top's registers have a placement region of their own. The reset synchronizer
+and the registers that sample ``pc_sw_drain``, ``pc_sw_iso`` and ``pc_sw_rst_n`` sit in the
+channel between slices 3 and 4, half-way between the power-control pins and the farthest
+switched slice. The registers that drive ``pc_sw_idle`` sit beside the pins on the west
+edge.
 
 Clock trees
 -----------
@@ -381,6 +379,18 @@ between a slice and the strip registers get half the period each way.
    * - every port in shift
      - 1,000
      - as at the top
+
+Slice size
+~~~~~~~~~~
+
+The plan sized the slice at 88 x 176 um for 26,000 placed instances at 53% utilization.
+The first placements with the 128-byte window gave 26,669 instances at 55.6% of that core,
+because the cells came out larger on average than planned, so the slice was widened to
+90 x 180 um, still 1:2, with 10 um channels. On that core the same netlist placed at 53.4%.
+The clock-tree work then turned 140 small clock gates into enable flops and left the head
+and skid registers ungated, which added about 2,900 cells: the slice now synthesizes to
+29,993 cells and places 29,273 at 54.8% (run s12). A 96-byte window would bring the count
+nearer 26,000 but has not been placed since.
 
 Latency
 ~~~~~~~

@@ -18,17 +18,20 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair on the global routes, then legalize and reroute only what moved
-global_route -start_incremental
-repair_design
-repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap -setup_margin $setup_margin
-# Hold repair that runs out of its buffer allowance leaves the rest for the report
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-  utl::warn FLW 65 "hold repair stopped: $message"
+# Repair on the global routes, then legalize and route again. The incremental mode of the
+# router stopped here with an edge usage of 65535 (GRT-0228), so the second pass is whole.
+if {$grt_repair} {
+  repair_design
+  repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap -setup_margin $setup_margin
+  # Hold repair that runs out of its buffer allowance leaves the rest for the report
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    utl::warn FLW 65 "hold repair stopped: $message"
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $build/reports/5_1_congestion_final.rpt -verbose
 }
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 global_connect
 
 estimate_parasitics -global_routing

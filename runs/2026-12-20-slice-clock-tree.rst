@@ -60,4 +60,9 @@ Run c3 was taken through global and detailed routing as a trial of the new stage
 in the table). At global route its worst path was the same head-register path at -118.7 ps,
 so the head and skid registers were given a placement region of their own. A first region
 of 46 by 50 um shut 2,000 um2 of the core to other cells, and placement slack fell from
--9.5 ps to -73.9 ps on the hash (run s10); the region was cut to 24 by 20 um.
+-9.5 ps to -73.9 ps on the hash (run s10). Cut to 24 by 20 um (run s11), it placed at
+-16.6 ps, but global routing then overflowed around the block and was still removing
+overflow after 40 extra iterations. The region was dropped, and run s12 (no region) was
+taken to the end. Its placement gave -11.7 ps and its clock tree -26.1 ps with hold met,
+against -16.6 and -29.3 ps with the region, so the region gained nothing that routing could
+use.

@@ -2,9 +2,11 @@ Dipper-IFD runs
 ===============
 
 Every run of the flow that decided something, with its figures. Timing is setup at SS
-(0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 25 ps of uncertainty and ideal clocks, as
-reported by the flow after placement. The top's utilization counts the slices as macros. Hold, overflow and DRC are measured from the clock
-tree and global route on, so placement runs show a dash. A record of each decision is
+(0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 25 ps of uncertainty, as reported by the
+flow: with ideal clocks after placement, with the built tree and estimated wires after the
+clock tree stage, and on the global routes after global routing. Hold is the worst at SS
+and FF. The top's utilization counts the slices as macros. Runs s1 to s6 and t1 to t3 had
+the 88 x 176 um slice, the later ones the 90 x 180 um slice. A record of each decision is
 linked in the last column.
 
 .. list-table::
@@ -110,4 +112,144 @@ linked in the last column.
      - \-
      - 27,356 (17,774 synthesized)
      - 78.9%
+     - same
+   * - s7
+     - 8e1f69d
+     - slice placed
+     - +4.4
+     - 0
+     - +2,578
+     - \-
+     - 26,968 (27,081 synthesized)
+     - 53.4%
+     - `Slice clock tree <2026-12-20-slice-clock-tree.rst>`_
+   * - c1
+     - 8e1f69d
+     - slice clock tree, stock
+     - -300 before repair
+     - \-
+     - \-
+     - stopped: 8,933 hold endpoints at -407 ps
+     - \-
+     - \-
+     - same
+   * - s8
+     - indirection entries as enable flops
+     - slice placed
+     - +1.1
+     - 0
+     - +2,523
+     - \-
+     - 27,571 (28,188 synthesized)
+     - 53.5%
+     - same
+   * - s9
+     - head and skid ungated
+     - slice placed
+     - -9.5
+     - -95
+     - +2,530
+     - \-
+     - 29,112 (29,446 synthesized)
+     - 54.7%
+     - same
+   * - c3
+     - as s9
+     - slice clock tree, gates copied
+     - -45.4
+     - -4,272
+     - +2,400
+     - hold +2.6 ps after 3,677 buffers
+     - 33,284
+     - 57.1%
+     - same
+   * - r1
+     - as s9
+     - slice global route (trial)
+     - -118.7
+     - -25,024
+     - \-
+     - hold +3.1, overflow 0; detailed routing stopped in its second pass at 7,565 markers
+     - 33,364
+     - 57.2%
+     - same
+   * - s10
+     - head in reset, region 46 x 50 um
+     - slice placed
+     - -73.9
+     - -22,845
+     - \-
+     - \-
+     - 29,868 (29,993 synthesized)
+     - 55.1%
+     - same
+   * - s11
+     - region 24 x 20 um
+     - slice clock tree
+     - -29.3
+     - -1,118
+     - \-
+     - global route overflowed, stopped
+     - 31,556
+     - 56.3%
+     - same
+   * - s12
+     - ccaa1ad, no region
+     - slice clock tree
+     - -26.1 (placed -11.7)
+     - -2,263
+     - +2,329
+     - hold +5.2 ps after 1,375 buffers; global route -58.3 ps, overflow 0
+     - 31,658 (29,273 placed)
+     - 56.3% (54.8% placed)
+     - same
+   * - t4
+     - 90 x 180 um slice
+     - top placed
+     - -190.0
+     - -1,102
+     - +1,663
+     - \-
+     - 27,693
+     - 80.4%
+     - `Top control paths and clock <2026-12-20-top-clock.rst>`_
+   * - t5
+     - power-control copies, grant registered twice
+     - top placed
+     - -222.2
+     - -1,324
+     - +1,617
+     - \-
+     - 27,914 (17,831 synthesized)
+     - 80.5%
+     - same
+   * - t6
+     - guard resets split, west region
+     - top placed
+     - -144.0
+     - -914
+     - \-
+     - \-
+     - 27,738
+     - 80.4%
+     - same
+   * - t7
+     - ccaa1ad, centre region
+     - top placed
+     - -127.4
+     - -1,743
+     - +1,624
+     - \-
+     - 28,196 (17,812 synthesized)
+     - 80.5%
+     - same
+   * - t7c
+     - as t7
+     - top clock tree, slice H-tree and delay chain
+     - -190.5
+     - -9,443
+     - +1,442
+     - hold -47.7 ps after 4,731 buffers
+     - 33,388
+     - 80.8%
      - same

@@ -56,6 +56,9 @@ set hold_margin 8
 set hold_buffer_percent 30
 
 # Routing and finishing
+# The slice goes from global to detailed routing without a repair in between, because a
+# second global route of its congested core takes 15 minutes
+set grt_repair 0
 set route_iterations 20
 set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -86,6 +86,8 @@ set hold_margin 8
 set hold_buffer_percent 30
 
 # Routing and finishing
+# Repair on the global routes of the top's long nets
+set grt_repair 1
 set route_iterations 20
 set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
