@@ -59,7 +59,11 @@ set hold_buffer_percent 30
 # The slice goes from global to detailed routing without a repair in between, because a
 # second global route of its congested core takes 15 minutes
 set grt_repair 0
-set route_iterations 20
+
+# Detailed routing stops after four passes. In the first full run the markers fell from
+# 16,406 to 4,032 in two passes and to 3,823 in the third, so later passes gained little
+# for 12 minutes each.
+set route_iterations 4
 set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

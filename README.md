@@ -12,36 +12,40 @@ eight times with six SRAMs each, and `ifd_top`.
 
 ![Placed ifd_slice](runs/slice_place.png)
 
-The placed slice of run s5 (88 x 176 um): the fragment SRAMs at the bottom of the two
+The placed slice of run s12 (90 x 180 um): the fragment SRAMs at the bottom of the two
 columns, the binding SRAMs above them, the logic between the columns. Below, the placed
-top of run t3 (812 x 203 um), with the eight slices under the always-on strip.
+top of run t7 (812 x 208 um), with the eight slices under the always-on strip.
 
 ![Placed ifd_top](runs/top_place.png)
 
 ## Status
 
-The design is not signed off. Both levels have been synthesized and placed on their
-floorplans. The slice meets setup at placement; the top does not yet (run t3), and the
-slice's utilization is above its target. Clock trees, routing, GDS and the whole
-`signoff` run are the next work. The open items stand in `signoff/pending`.
+The design is not signed off. The slice has been taken through its clock tree, global
+routing and detailed routing (run r2); the top through its clock tree (run t7c), with its
+global routing still removing overflow when this state was recorded. The whole `signoff`
+run has been made at the slice only. The RTL is not frozen, because the top's timing still
+calls for changes. The open items, with their figures, stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
-| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff --only bench`, bench run `workload` |
-| Latency, first beat to descriptor | at most 24 cycles | 17 | bench run `latency` |
-| Slice placed instances | about 26,000 | 26,669 | run s5 |
-| Slice utilization | 53% | 55.6% (open) | run s5 |
-| Slice placed setup slack at SS, func / shift | no worse than -42 ps | +9.4 / +2,537 ps | run s5 |
-| Top placed setup slack at SS, func / swoff / shift | no worse than -42 ps | -188.1 / -122.4 / +1,646 ps (open) | run t3 |
-| Top own placed instances | about 13,500 | 27,356 | run t3 |
-| SLVT share, slice / top | at most 32% | 14.7% / 13.2% placed | runs s5, t3 |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 and 19, slice 28 and 19 | `.ci/run` at 84dc330 |
-| Line and branch coverage | 90% | 100% at both levels | `signoff --only coverage` at b4af08e |
-| IR drop, clock trees, routing, DRC, LVS | as specified | not run yet | |
+| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff --only bench` at 053b665 |
+| Latency, first beat to descriptor | at most 24 cycles | 17 | bench run `latency` at 053b665 |
+| Slice placed instances | about 26,000 | 29,273 (31,658 after the tree) | run s12 |
+| Slice utilization | 53% | 54.8% placed, 56.3% after the tree (open) | run s12 |
+| Slice setup slack at SS, func | 0 at sign-off | -11.7 placed, -26.1 after the tree, -58.3 at global route (open) | run s12 |
+| Top setup slack at SS, func / swoff / shift | 0 at sign-off | -127.4 / -127.4 / +1,624 placed, -190.5 after the tree (open) | runs t7, t7c |
+| Top own instances | about 13,500, at most 27,000 | 28,196 placed, 33,388 after the tree (open) | runs t7, t7c |
+| SLVT share, slice / top | at most 32% | 17.3% / 9.2% after the tree | runs s12, t7c |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | pass at both levels | `signoff --only mutants` at 053b665 |
+| Line and branch coverage | 90% | pass at both levels | `signoff --only coverage` at 00c7247 |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass (slice after its tree, top placed) | `make scan-flush` |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass on the slice's tree-stage and the top's placed netlists | `make isolation` |
+| IR drop, DRC, LVS at the top | as specified | not run yet | |
 
-The run table in `runs/` lists every run that decided something, each with its record. Figures of the placed top
-rest on abstracts of the placed slice, so they are estimates until the slice is routed.
+The run table in `runs/` lists every run that decided something, each with its record.
+Figures of the top rest on views of the slice written from its clock-tree database, so
+they are estimates until the slice's routed views are used.
 
 ## Layout of the repository
 
@@ -53,6 +57,7 @@ rest on abstracts of the placed slice, so they are estimates until the slice is 
 | `tb/` | Top-level testbench and its test plan |
 | `tests/cases/` | Generated test inputs and expected descriptors |
 | `tests/fourstate/` | Four-state simulation of the top in Icarus |
+| `tests/scan/`, `tests/isolation/` | Scan shift through every chain, and the top's netlist with slices 4 to 7 unknown under isolation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library, synthesis, scan, floorplan, placement and checks, one folder a block |
 | `signoff/`, `designs/` | Sign-off configuration of each level and its locked limits |
@@ -75,11 +80,16 @@ nothing, an illegal macro or an unconnected supply), the floorplan and scan chec
 placed slice (`make check-floorplan`), and `signoff --early` at both levels.
 
 ```
-make place BLOCK=ifd_slice THREADS=4    # synthesis, floorplan, scan and placement of the slice
-make slice-abstract                      # LEF and Liberty of the newest slice database
-make top-place THREADS=4                 # the top with eight slice abstracts
-make fourstate                           # four-state simulations of the top
-make check-floorplan                     # floorplan and scan targets of the placed slice
+make finish BLOCK=ifd_slice THREADS=8   # the slice from RTL to GDS, stage by stage
+make views BLOCK=ifd_slice              # hand-off views: LEF, Liberty a corner, netlist, SPEF, SDC, GDS
+make slice-abstract                     # the slice's LEF and Liberty for the top
+make top-finish THREADS=8               # the top from RTL to GDS with eight slices
+make signoff                            # every level from a clean checkout, signoff and the own scripts
+make fourstate scan-flush isolation     # four-state, scan shift and isolation simulations
+make measure flat-timing ir-map         # SLVT share, utilization and clock tree; flat timing; IR maps
+make check-floorplan check-upf          # floorplan and scan targets of the slice; power intent
 ```
 
 `build/` holds every result; each stage is redone when the content of its inputs changes.
+`make signoff` takes several hours and runs outside CI. Each of the project's own checks
+is seen to fail once on a bad input that its target makes for itself.
