@@ -319,8 +319,8 @@ edge.
 Clock trees
 -----------
 
-Each level has one tree from its ``clk_core`` port, routed on M5 and estimated with that
-layer's resistance. The RTL gates the clock of registers that hold for many cycles (the
+Each level has one tree from its ``clk_core`` port. Before routing it is estimated with
+M5's resistance, because its trunks take the upper layers. The RTL gates the clock of registers that hold for many cycles (the
 window slots, the descriptor queue, the fragment tracker's packet state and the
 configuration handler), and synthesis adds a gate for any other enable of eight or more
 registers on the port's clock. Registers that load on nearly every beat stay ungated: the
@@ -333,15 +333,17 @@ The SRAM clock pins are taken off the net before the tree is built, and each is 
 to the nearest leaf net that arrives within 15 ps of the registers' median, so the SRAMs
 are clocked with the registers around them.
 
-At the top, a slice's registers sit about 292 ps behind its clock pin at SS, the mean
-arrival of the slice's own tree. The slices' pins therefore come off the net before the
-top's tree is built and get a tree of their own: a buffer beside the clock port feeds an
-H-tree along the strip, with its root half-way between slices 3 and 4 and buffers above
-the middle of each half, each quarter and each pair of slices, so that every slice pin is
-the same wire length from the root. The top's own tree hangs behind a chain of buffers that
-also starts beside the port, and the chain is made long enough that the top's registers
-arrive 292 ps after the slices' pins. Both levels' registers then see the clock at about
-the same time, which is what the slices' port budgets assume.
+At the top, a slice's registers sit behind its clock pin by its own tree's insertion delay:
+292 ps at SS by the slice's clock-tree stage, and 122 to 188 ps once the slice is routed
+(run r2). The slices' pins therefore come off the net before the top's tree is built and get
+a tree of their own: a buffer beside the clock port feeds an H-tree along the strip, with
+its root half-way between slices 3 and 4 and buffers above the middle of each half, each
+quarter and each pair of slices, so that every slice pin is the same wire length from the
+root. The top's own tree hangs behind a chain of buffers that also starts beside the port,
+and the chain is made long enough that the top's registers arrive that much after the
+slices' pins (``slice_insertion`` in the top's clock file). Both levels' registers then see
+the clock at about the same time, which is what the slices' port budgets assume. The chain
+is matched at SS only, and in run t7c to the clock-tree stage's 292 ps.
 
 Sizes and margins
 -----------------

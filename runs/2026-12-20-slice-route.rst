@@ -24,10 +24,15 @@ with an edge usage of 65535 (GRT-0228), so the flow now repairs and routes again
 the top, and the slice goes to detailed routing without a repair.
 
 The detailed routing of run s12 (run r2) fell from 16,406 markers to 4,032 in two passes
-and only to 3,823 in the third, 12 minutes later, on eight threads. It was restarted on
-twelve threads with four passes, to reach a routed database, a GDS and a whole sign-off run
-in one working day; the markers that remain are the first thing that the next run must
-remove, with a lower utilization or a routing-aware placement.
+and only to 3,823 in the third, 12 minutes later, on eight threads. Taking that for a stall,
+we restarted it on twelve threads with a limit of four passes, to reach a routed database,
+a GDS and a whole sign-off run the same day. The fourth pass, which rips up wider regions,
+then took the markers from 3,823 to 24 in six minutes, so the stall was only the third
+pass's. The limit is now twelve passes; the 24 markers of run r2 stand in its database and
+are the first work of the routing ECO::
+
+  [INFO DRT-0199]   Number of violations = 24.
+  route: done in 2868 s
 
 .. list-table::
    :header-rows: 1
@@ -51,4 +56,4 @@ remove, with a lower utilization or a routing-aware placement.
      - run s12
      - -58.3 at global route
      - 0
-     - 16,406, 4,032, 3,823 (stopped), then four passes from the start
+     - 16,406, 4,032, 3,823 (stopped); from the start again 16,406, 4,032, 3,823, 24

@@ -64,3 +64,9 @@ registers at 469 ps, 63 ps apart against the slices' 170 ps or so, so hold at th
 tree is -190.5 ps, at the ``pbw_ready`` inputs of slices 4 to 7 through their guards. A
 chain of the same buffers as the slices' own trees, matched at both corners, is the next
 step. The top's own instances (33,388 after the tree) are above the limit of 27,000.
+
+The slice's registers sit 292 ps behind its pin by the clock-tree stage's estimate, which
+the chain was matched to. Once routed and extracted (run r2, ``make measure``), they sit
+122 to 188 ps behind it, so the chain is about 130 ps too long for the routed slice. The
+top has not been timed on the routed slice's views yet. The chain's length must come from
+those views, at both corners, before the top is routed again.

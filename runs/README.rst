@@ -253,3 +253,13 @@ linked in the last column.
      - 33,388
      - 80.8%
      - same
+   * - r2
+     - as s12
+     - slice routed and finished, extracted
+     - +38.3
+     - 0
+     - +2,605
+     - hold -39.0 ps (TNS -5,037) at the SRAM inputs; overflow 0; 24 router markers
+     - 31,658
+     - 56.3%
+     - `Slice routing <2026-12-20-slice-route.rst>`_

@@ -19,6 +19,13 @@ sdc = ["constraints/ifd_slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/ifd_slice/shift.sdc"]
 
+# The slice does not know its place in the row, since it is placed eight times from one
+# netlist, so it drives the descriptor's slice field as 0 and the top's crossbar fills it in
+[[allow]]
+what = "constant_output"
+names = ["desc_data[58]", "desc_data[59]", "desc_data[60]"]
+reason = "descriptor slice field, filled in by the top's crossbar for each slice"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -60,10 +60,9 @@ set hold_buffer_percent 30
 # second global route of its congested core takes 15 minutes
 set grt_repair 0
 
-# Detailed routing stops after four passes. In the first full run the markers fell from
-# 16,406 to 4,032 in two passes and to 3,823 in the third, so later passes gained little
-# for 12 minutes each.
-set route_iterations 4
+# Detailed routing stops after twelve passes. The markers fell from 16,406 to 4,032 and
+# 3,823 in the first three passes and to 24 in the fourth.
+set route_iterations 12
 set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -12,7 +12,7 @@ eight times with six SRAMs each, and `ifd_top`.
 
 ![Placed ifd_slice](runs/slice_place.png)
 
-The placed slice of run s12 (90 x 180 um): the fragment SRAMs at the bottom of the two
+The slice of run s12 (90 x 180 um), placed: the fragment SRAMs at the bottom of the two
 columns, the binding SRAMs above them, the logic between the columns. Below, the placed
 top of run t7 (812 x 208 um), with the eight slices under the always-on strip.
 
@@ -20,32 +20,39 @@ top of run t7 (812 x 208 um), with the eight slices under the always-on strip.
 
 ## Status
 
-The design is not signed off. The slice has been taken through its clock tree, global
-routing and detailed routing (run r2); the top through its clock tree (run t7c), with its
-global routing still removing overflow when this state was recorded. The whole `signoff`
-run has been made at the slice only. The RTL is not frozen, because the top's timing still
-calls for changes. The open items, with their figures, stand in `signoff/pending`.
+The design is not signed off. The slice has been taken to GDS (run r2) and through a whole
+`signoff` run: 22 of its checks pass and it fails on setup and hold slack, 24 router
+markers with the 3 shorts that they cause, clock-pin slew and signal slew. The top has a
+clock tree (run t7c); its global routing was stopped while still removing overflow, so it
+has no routed database, no GDS and no whole `signoff` run yet. The RTL is not frozen,
+because the top's timing still calls for changes. Every open item stands in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
-| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff --only bench` at 053b665 |
-| Latency, first beat to descriptor | at most 24 cycles | 17 | bench run `latency` at 053b665 |
-| Slice placed instances | about 26,000 | 29,273 (31,658 after the tree) | run s12 |
-| Slice utilization | 53% | 54.8% placed, 56.3% after the tree (open) | run s12 |
-| Slice setup slack at SS, func | 0 at sign-off | -11.7 placed, -26.1 after the tree, -58.3 at global route (open) | run s12 |
-| Top setup slack at SS, func / swoff / shift | 0 at sign-off | -127.4 / -127.4 / +1,624 placed, -190.5 after the tree (open) | runs t7, t7c |
+| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run r2 |
+| Latency, first beat to descriptor | at most 24 cycles | 17 | `signoff` on the slice, run r2 |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | -82.5 / -9.2 ps (open) | `signoff` on the slice, run r2 |
+| Slice router markers, shorts | none | 24 markers, 3 shorts (open) | `signoff` on the slice, run r2 |
+| Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.175% on VDD, 0.155% on VSS, 54.0 mW | `signoff` on the slice, run r2 |
+| Slice DRC, LVS | no class beyond a stock block's | DRC passes; LVS fails on the 3 shorts (open) | `signoff` on the slice, run r2 |
+| Slice placed instances | about 26,000 | 29,273 placed, 31,658 routed | runs s12, r2 |
+| Slice utilization | 53% | 54.8% placed, 56.3% routed (open) | runs s12, r2 |
+| Slice clock latency and skew at SS | reported | 122 to 188 ps, skew 44 ps | `make measure` on run r2 |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -127.4 / -127.4 / +1,624 ps placed, -190.5 ps after the tree (open) | runs t7, t7c |
 | Top own instances | about 13,500, at most 27,000 | 28,196 placed, 33,388 after the tree (open) | runs t7, t7c |
-| SLVT share, slice / top | at most 32% | 17.3% / 9.2% after the tree | runs s12, t7c |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | pass at both levels | `signoff --only mutants` at 053b665 |
-| Line and branch coverage | 90% | pass at both levels | `signoff --only coverage` at 00c7247 |
-| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass (slice after its tree, top placed) | `make scan-flush` |
-| Isolation simulation | no unknown in always-on logic, workload after resume | pass on the slice's tree-stage and the top's placed netlists | `make isolation` |
-| IR drop, DRC, LVS at the top | as specified | not run yet | |
+| SLVT share, slice / top | at most 32% | 17.3% / 9.2% | `make measure` on run r2, run t7c |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | pass at both levels | `.ci/run` at 053b665 |
+| Line and branch coverage | 90% | pass at both levels | `signoff` on the slice, run r2 |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the trees of s12 and t7c |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the trees of s12 and t7c |
+| Top IR drop, DRC, LVS, flat timing | as specified | not run yet | |
 
 The run table in `runs/` lists every run that decided something, each with its record.
 Figures of the top rest on views of the slice written from its clock-tree database, so
-they are estimates until the slice's routed views are used.
+they are estimates. The IR maps of the slice's rails are `runs/slice_ir_vdd.png` and
+`runs/slice_ir_vss.png` (`make ir-map`, white for no drop, dark red for the worst).
 
 ## Layout of the repository
 
