@@ -4,7 +4,7 @@ Dipper-IFD interface
 This document gives what is seen at the ports of the two levels, ``ifd_slice`` and
 ``ifd_top``, and in the configuration registers. It is written to be verified from:
 every format, code and outcome that a test needs is stated here once. Sizes that
-follow from ``HEADER_BYTES`` are given for the value set in ``ifd_pkg`` (128).
+follow from ``HEADER_BYTES`` are given for the value set in ``ifd_pkg`` (96).
 
 Conventions
 -----------
@@ -372,7 +372,7 @@ Configuration
 A configuration packet holds a count ``N`` in byte 14, 0 in byte 15 (else the packet is
 discarded whole), and ``N`` records of
 eight bytes from byte 16. A record is a 16-bit address followed by 48 bits of data, both
-big-endian. ``N`` must be from 1 to ``(HEADER_BYTES - 16) / 8`` (14), and the records must
+big-endian. ``N`` must be from 1 to ``(HEADER_BYTES - 16) / 8`` (10), and the records must
 lie within the packet, else the packet is discarded whole. Its writes are released only
 after its last beat has arrived with ``rx_tuser`` at 0; a bad frame is discarded whole.
 The records are then sent to the broadcast in order, and the broadcast writes them into
@@ -453,7 +453,7 @@ Latency
 
 Without contention and with ready buffer and credits, a descriptor reaches its engine port
 at most 24 cycles after the cycle in which its packet's first beat was taken at the top's
-``rx{n}`` port. The design gives 17: the window is handed over five cycles after the
+``rx{n}`` port. The design gives 16: the window is handed over four cycles after the
 first beat, the descriptor leaves the slice nine cycles later, and the top adds three.
 The receive stream and the buffer write pass through the top without a register.
 

@@ -157,9 +157,12 @@ Cycle table
 
 Cycle 0 is the cycle in which a packet's first beat is taken at the slice's port. Each
 beat is stored once, in a two-entry store whose head drives the packet buffer port in the
-cycle after the beat is taken, and the window collects one beat a cycle from it. A packet shorter than the window has its remaining
-window slots written with zeros, one a cycle, so every window is handed to the parsers in
-cycle 5 when nothing holds the stream back, which we call W.
+cycle after the beat is taken, and the window collects one beat a cycle from it. A packet
+shorter than the window has its remaining window slots written with zeros, one a cycle, so
+every window is handed to the parsers in cycle 4 when nothing holds the stream back, which
+we call W. The 96-byte window has three slots, one fewer than the four cycles between
+packets, so it holds the window register one cycle longer before the next packet's first
+beat is taken. Windows are therefore at least four cycles apart, as the parsers need.
 
 .. list-table::
    :header-rows: 1
@@ -167,40 +170,40 @@ cycle 5 when nothing holds the stream back, which we call W.
 
    * - Cycle
      - 2-beat packet (64 bytes)
-     - 4-beat packet (128 bytes)
-   * - 0 to 4
-     - beats 0 and 1 taken, window slots 2 and 3 written with zeros, window copied
-     - beats 0 to 3 taken and collected, window copied
-   * - 5 (W)
+     - 3-beat packet (96 bytes)
+   * - 0 to 3
+     - beats 0 and 1 taken, window slot 2 written with zeros, window copied
+     - beats 0 to 2 taken and collected, window copied
+   * - 4 (W)
      - outer parser, stage 1: VLAN tags and the three possible IP header positions
      - the same
-   * - 6 (W+1)
+   * - 5 (W+1)
      - outer parser, stage 2: the 41-byte L4 region, fragment fields
      - the same
-   * - 7 (W+2)
+   * - 6 (W+2)
      - outer parser, stage 3: UDP, GTP-U, VXLAN, GRE and the inner Ethernet, reason, key
        and inner offset
      - the same
-   * - 8 (W+3)
+   * - 7 (W+3)
      - outer result; binding and fragment rows; inner parser copies 64 bytes at the inner
        offset, the last use of the window
      - the same
-   * - 9 (W+4)
+   * - 8 (W+4)
      - binding read of all four ways; inner IP header and ports
      - the same
-   * - 10 (W+5)
+   * - 9 (W+5)
      - binding compare and way select; tuple; symmetric order
      - the same
-   * - 11 (W+6)
+   * - 10 (W+6)
      - fragment context read; CRC-32 in two halves
      - CRC-32 in two halves
-   * - 12 (W+7)
+   * - 11 (W+7)
      - fragment key compare; CRC-32 combined
      - CRC-32 combined
-   * - 13 (W+8)
+   * - 12 (W+8)
      - offset, age and collision decision; choice of engine; descriptor loaded
      - choice of engine; descriptor loaded
-   * - 14 (W+9)
+   * - 13 (W+9)
      - ``desc_valid``; fragment context written back
      - ``desc_valid``
 
@@ -391,8 +394,9 @@ because the cells came out larger on average than planned, so the slice was wide
 90 x 180 um, still 1:2, with 10 um channels. On that core the same netlist placed at 53.4%.
 The clock-tree work then turned 140 small clock gates into enable flops and left the head
 and skid registers ungated, which added about 2,900 cells: the slice now synthesizes to
-29,993 cells and places 29,273 at 54.8% (run s12). A 96-byte window would bring the count
-nearer 26,000 but has not been placed since.
+29,993 cells and places 29,273 at 54.8% (run s12), 12.6% above 26,000 and 1.8 points above
+53%. With the 96-byte window the two misses sum to less than with 128 bytes, so
+``HEADER_BYTES`` is now 96 (see the run record Slice size and placement).
 
 Latency
 ~~~~~~~
@@ -400,9 +404,9 @@ Latency
 The specification allows 24 cycles from the first beat at the top's receive port to the
 descriptor at the engine port, without contention. The plan gives the slice 16 and the top
 4, with 4 in hand. The receive stream reaches the slice without a register, the cycle
-table gives 14 cycles to the slice's descriptor port, and the crossbar takes 3, so the
-latency is 17 cycles (the ``latency`` bench run measures 17). A window of 160 bytes adds
-one cycle.
+table gives 13 cycles to the slice's descriptor port, and the crossbar takes 3, so the
+latency is 16 cycles (the ``latency`` bench run measures 16). Each further 32 bytes of
+window adds one cycle.
 
 IR drop
 ~~~~~~~

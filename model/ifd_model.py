@@ -3,7 +3,7 @@
 import zlib
 from dataclasses import dataclass, field
 
-HEADER_BYTES = 128
+HEADER_BYTES = 96
 BEAT_BYTES = 32
 SLICES = 8
 ENGINES = 8

@@ -4,7 +4,9 @@
 // ends early has its remaining slots written with zeros, one a cycle, so a
 // short packet's window takes as long as a full one. A configuration packet
 // keeps the window until the handler releases it, and the next packet's
-// first beat waits until then.
+// first beat waits until then. The parsers read the window over a whole
+// packet spacing, so a window of fewer slots than that is held one more
+// cycle in the same way.
 module ifd_hdr_window
   import ifd_pkg::*;
 (
@@ -34,6 +36,7 @@ module ifd_hdr_window
   localparam int LAST_BYTES = HEADER_BYTES - (SLOTS - 1) * BEAT_BYTES;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int BEAT_BITS = BEAT_BYTES * 8;
+  localparam bit SHORT_WINDOW = SLOTS < PACKET_SPACING;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -116,14 +119,14 @@ module ifd_hdr_window
       win_cfg <= 1'b0;
     end else begin
       if (last_write) begin
-        if (packet_cfg) begin
+        if (packet_cfg || SHORT_WINDOW) begin
           state <= HOLD;
         end else begin
           state <= IDLE;
         end
         slot <= '0;
       end else if (state == HOLD) begin
-        if (release_hold) begin
+        if (release_hold || !packet_cfg) begin
           state <= IDLE;
         end
       end else if (write) begin

@@ -2,7 +2,7 @@
 package ifd_pkg;
 
   // Header window, set from the first placement (96 to 160 accepted)
-  localparam int HEADER_BYTES = 128;
+  localparam int HEADER_BYTES = 96;
   localparam int BEAT_BYTES = 32;
   localparam int WINDOW_BEATS = HEADER_BYTES / BEAT_BYTES;
   localparam int WINDOW_BITS = HEADER_BYTES * 8;
