@@ -24,8 +24,8 @@ LIBRARY  := flow/lib.tcl $(PLATFORM)
 SDC      := $(wildcard $(SDC_DIR)/*.sdc)
 LOG       = $(BUILD)/logs/$(1).log
 
-.PHONY: help synth floorplan place report cts grt route finish abstract views ci-flow clean-block \
-  cts-stage grt-stage route-stage finish-stage gds-stage
+.PHONY: help synth floorplan place report cts grt route eco finish abstract views ci-flow clean-block \
+  cts-stage grt-stage route-stage eco-stage finish-stage gds-stage
 
 help:
 	@echo "make synth|floorplan|place|report [BLOCK=ifd_slice] [THREADS=4]"
@@ -79,7 +79,10 @@ grt: cts
 route: grt
 	@$(MAKE) --no-print-directory route-stage
 
-finish: route
+eco: route
+	@$(MAKE) --no-print-directory eco-stage
+
+finish: eco
 	@$(MAKE) --no-print-directory finish-stage gds-stage
 
 cts-stage:
@@ -99,9 +102,16 @@ route-stage:
 	  $(BUILD)/5_1_grt.odb flow/route.tcl $(LIBRARY) $(VIEWS_IN) -- \
 	  $(OPENROAD) flow/route.tcl
 
+# Repair on the extracted routes, with the block's own edits in its eco.tcl
+eco-stage:
+	@STAGE_LOG=$(call LOG,5_3_eco) $(RUN) eco $(BUILD)/5_3_eco.odb "$(SETTINGS)" \
+	  $(BUILD)/5_route.odb flow/eco.tcl $(BLOCK_DIR)/eco.tcl $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
+	  $(OPENROAD) flow/eco.tcl
+	@$(MAKE) --no-print-directory report DB=5_3_eco
+
 finish-stage:
 	@STAGE_LOG=$(call LOG,6_final) $(RUN) finish $(BUILD)/6_final.odb "$(SETTINGS)" \
-	  $(BUILD)/5_route.odb flow/finish.tcl $(LIBRARY) $(VIEWS_IN) -- \
+	  $(BUILD)/5_3_eco.odb flow/finish.tcl $(LIBRARY) $(VIEWS_IN) -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(MAKE) --no-print-directory report DB=6_final
 

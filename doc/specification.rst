@@ -329,24 +329,36 @@ configuration handler), and synthesis adds a gate for any other enable of eight 
 registers on the port's clock. Registers that load on nearly every beat stay ungated: the
 indirection entries, and the head and skid registers, whose enable arrives late.
 
-Before the tree is built, every gate with more than 16 registers is copied, so that each
-copy drives up to 16 nearby registers directly and no gate has a tree of its own behind
-it. The tree builder then balances the ungated registers against the gates' own delay.
-The SRAM clock pins are taken off the net before the tree is built, and each is then joined
-to the nearest leaf net that arrives within 15 ps of the registers' median, so the SRAMs
-are clocked with the registers around them.
+Before the tree is built, every gate with more than eight registers is copied, so that each
+copy (an x5 gate) drives up to eight nearby registers directly and no gate has a tree of its
+own behind it. The tree builder then balances the ungated registers against the gates' own
+delay. The SRAM clock pins are taken off the net before the tree is built, and each is then
+joined to the nearest leaf net that arrives within 15 ps of the registers' median, so the
+SRAMs are clocked with the registers around them.
 
-At the top, a slice's registers sit behind its clock pin by its own tree's insertion delay:
-292 ps at SS by the slice's clock-tree stage, and 122 to 188 ps once the slice is routed
-(run r2). The slices' pins therefore come off the net before the top's tree is built and get
-a tree of their own: a buffer beside the clock port feeds an H-tree along the strip, with
-its root half-way between slices 3 and 4 and buffers above the middle of each half, each
-quarter and each pair of slices, so that every slice pin is the same wire length from the
-root. The top's own tree hangs behind a chain of buffers that also starts beside the port,
-and the chain is made long enough that the top's registers arrive that much after the
-slices' pins (``slice_insertion`` in the top's clock file). Both levels' registers then see
-the clock at about the same time, which is what the slices' port budgets assume. The chain
-is matched at SS only, and in run t7c to the clock-tree stage's 292 ps.
+At the top, a slice's registers sit behind its clock pin by its own tree's median latency,
+which the slice's abstract writes beside each timing view (231.6 ps at SS and 149.1 ps at
+FF for the routed slice of run r3). The slices' pins therefore come off the net before the
+top's tree is built and get a tree of their own: a buffer beside the clock port feeds an
+H-tree along the strip, with its root half-way between slices 3 and 4 and buffers above the
+middle of each half, each quarter and each pair of slices, so that every slice pin is the
+same wire length from the root.
+
+The top's own registers lie along a die 812 um wide, and the tree builder's own tree over
+that shape clocked them from 379 to 947 ps. They hang instead on a trunk of our own, a
+second H-tree along the strip with a node over each half slice. Below each node one leaf
+takes the strip's registers and one each 45 um of the channel's height, since the bus
+stages fill two channels from top to bottom. The tree builder grows a local tree below
+each leaf, and leaves whose registers arrive early get buffers ahead of them until every
+leaf is within about 10 ps of the latest. Last, a chain of buffers beside the port delays
+whichever tree is early, so that the top's registers arrive one slice latency after the
+slices' pins at SS. Both levels' registers then see the clock at about the same time, which
+is what the slices' port budgets assume.
+
+The match holds at SS only. The slices' H-tree is mostly long wires, whose delay does not
+change with the corner, while the slice's own tree and the top's local trees are mostly
+cells, so at FF the top's registers arrive about 100 ps before the slices' registers, and
+hold at the slices' receive inputs then takes thousands of buffers (run t10c).
 
 Sizes and margins
 -----------------

@@ -12,7 +12,7 @@ read_platform $corner
 
 # Newest database: placed until the block is routed
 set database ""
-foreach stage {6_final 5_route 4_cts 3_place} {
+foreach stage {6_final 5_3_eco 5_route 4_cts 3_place} {
   if {[file exists $build/$stage.odb]} {
     set database $build/$stage.odb
     break
@@ -39,14 +39,36 @@ proc set_driving_cell {args} {
 read_mode_sdc [lindex $modes 0]
 
 set_layers
-if {$stage in {5_route 6_final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$stage in {5_route 5_3_eco 6_final}} {
+  extract_routed $views/$stage.$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+# Median clock latency of the registers at this corner, which the top's clock tree matches
+set_propagated_clock [all_clocks]
+worst_slack -max
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path ne "NULL"} {
+    lappend arrivals [expr {[$path arrival] * 1e12}]
+  }
+}
+if {![llength $arrivals]} {
+  utl::error FLW 43 "no register clock pin of $design has an arrival"
+}
+set arrivals [lsort -real $arrivals]
+set latency [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set handle [open $views/${design}_$view.latency w]
+puts $handle [format %.1f $latency]
+close $handle
+utl::info FLW 42 [format "median register clock latency %.1f ps of %d registers" $latency [llength $arrivals]]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

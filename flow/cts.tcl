@@ -22,12 +22,18 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# One tree from the clock port. The gates sit among the registers, and the tree builder
-# balances the registers against the gates' own delay.
+# One tree from the clock port, or local trees below the leaves of a block's own trunk. The
+# gates sit among the registers, and the tree builder balances the registers against the
+# gates' own delay.
 set root [[[ord::get_db_block] findBTerm $clock_port] getNet]
+if {[llength [info procs clock_trunk]]} {
+  set clock_nets [clock_trunk $root]
+} else {
+  set clock_nets [list [$root getName]]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -clk_nets [$root getName]
+  -sink_clustering_max_diameter $clock_cluster_diameter -clk_nets $clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[llength [info procs clock_macros]]} {

@@ -2,7 +2,7 @@
 source flow/lib.tcl
 
 read_platform_corners {SS FF}
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -26,6 +26,7 @@ proc read_platform {{corner SS}} {
 # with its own view of each corner.
 proc read_platform_corners {corners} {
   global platform slice_master slice_views
+  set ::loaded_corners $corners
   define_corners {*}$corners
   source $platform/liberty_suppressions.tcl
   foreach lef [lef_files] {
@@ -42,11 +43,21 @@ proc read_platform_corners {corners} {
   }
 }
 
+# A block may estimate its signals on the layer that its long nets take, and route some
+# layers with an adjustment of their own
 proc set_layers {} {
   global platform signal_layers clock_layers layer_adjustment
   source $platform/setRC.tcl
+  if {[info exists ::signal_wire_layer]} {
+    set_wire_rc -signal -layer $::signal_wire_layer
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  if {[info exists ::layer_adjustments]} {
+    foreach {layers adjustment} $::layer_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+  }
 }
 
 # An object that a constraint names and the design lacks is an error, never a warning
@@ -231,6 +242,23 @@ proc check_supplies {} {
     if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
       check_power_grid -net [$net getName]
     }
+  }
+}
+
+# Parasitics of a routed database. The timer takes OpenROAD's own extraction without its
+# coupling capacitance, so that a routed net read half of sign-off's capacitance or less and
+# the slice's setup 120 ps better. We write the SPEF and read it back for every corner.
+proc extract_routed {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  if {[info exists ::loaded_corners]} {
+    foreach corner $::loaded_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
   }
 }
 

@@ -119,8 +119,7 @@ if {$stage >= 4} {
       set parasitics global_routing
     }
     default {
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      extract_routed $build/reports/$stage_name.measure.spef
       set parasitics extracted
     }
   }

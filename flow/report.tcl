@@ -23,8 +23,7 @@ switch $database {
     estimate_parasitics -global_routing
   }
   default {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_routed $build/$database.$mode.spef
   }
 }
 check_constrained $mode

@@ -331,7 +331,7 @@ def outcome(packet):
 
 
 def cut_lengths(frame):
-    """The frame past the window, and each pair of lengths up to 129 between which its parse changes."""
+    """The frame past the window, and each pair of lengths up to HEADER_BYTES + 1 between which its parse changes."""
     frame = pk.pad(frame, m.HEADER_BYTES + 4)
     lengths = {len(frame)}
     previous = outcome(frame[:63])

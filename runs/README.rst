@@ -256,10 +256,110 @@ linked in the last column.
    * - r2
      - as s12
      - slice routed and finished, extracted
-     - +38.3
+     - +38.3 without coupling capacitance, -75.9 with it (`Routed parasitics in the flow <2026-12-20-routed-parasitics.rst>`_)
      - 0
      - +2,605
      - hold -39.0 ps (TNS -5,037) at the SRAM inputs; overflow 0; 24 router markers
      - 31,658
      - 56.3%
      - `Slice routing <2026-12-20-slice-route.rst>`_
+   * - s13
+     - d91b4d3, 96-byte window
+     - slice placed
+     - -3.5
+     - -25
+     - +2,532.8
+     - \-
+     - 26,207 (27,432 synthesized)
+     - 51.7%
+     - `Slice with the 96-byte window <2026-12-20-slice-96.rst>`_
+   * - c4
+     - as s13
+     - slice clock tree, gates of 8 registers on ICGx5
+     - -5.3
+     - -45
+     - +2,382.5
+     - hold +6.3 ps after 1,802 buffers
+     - 28,559
+     - 53.4%
+     - same
+   * - g4
+     - as s13
+     - slice global route, repaired and routed again
+     - -11.6
+     - -375
+     - +2,320.2
+     - hold +1.2 ps; overflow 0
+     - 29,231
+     - 53.7%
+     - same
+   * - r3
+     - as s13
+     - slice detailed route, six passes in 64 minutes
+     - \-
+     - \-
+     - \-
+     - markers 13,685, 3,157, 2,614, 149, 4, 0
+     - 29,231
+     - 53.7%
+     - same
+   * - t8
+     - d91b4d3, top wires estimated on M6
+     - top placed on the views of run r2 written with coupling
+     - -6.7
+     - -12
+     - +2,132.4
+     - swoff +11.9
+     - 27,053
+     - 80.3%
+     - `Top clock trunk and routing layers <2026-12-20-top-trunk.rst>`_
+   * - t9
+     - as t8, placer's buffers dropped, wire length 400 um
+     - top placed
+     - -80.4
+     - -7,150
+     - \-
+     - swoff +5.2
+     - 29,473
+     - 80.6%
+     - same
+   * - t8c
+     - as t8
+     - top clock tree from the port, as before
+     - -119.1
+     - -4,923
+     - +2,089.0
+     - hold -124.9 ps after 13,598 buffers; register latency 379 to 947 ps
+     - 41,308
+     - 81.0%
+     - same
+   * - t9c
+     - as t8
+     - top clock trunk, channel leaves below the strip leaves
+     - \-
+     - \-
+     - \-
+     - register latency 370 to 816 ps; 7,709 hold buffers
+     - 35,459
+     - 80.8%
+     - `Top clock trunk and routing layers <2026-12-20-top-trunk.rst>`_
+   * - t10
+     - as t8
+     - top placed on the views of run r3 (routed slice before its ECO)
+     - -18.1
+     - -33
+     - +2,181.0
+     - swoff +12.5
+     - 27,152
+     - 80.3%
+     - same
+   * - t10c
+     - as t8
+     - top clock trunk, every leaf on its own branch, leaves balanced
+     - -52.9
+     - -2,301
+     - +2,145.0
+     - hold -39.3 ps after 8,457 buffers; leaves 722 to 748 ps
+     - 36,600
+     - 80.8%
+     - same

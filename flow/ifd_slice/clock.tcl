@@ -13,9 +13,10 @@ set macro_clock_pins {fakeram_256x64 clk}
 set macro_clock_advance 0
 set macro_clock_tolerance 15
 
-# Clock gates drive at most 16 registers each, on the kit's x4 gate
-set clock_gate_group 16
-set clock_gate_leaf_cell ICGx4_ASAP7_75t_L
+# Clock gates drive at most 8 registers each, on the kit's x5 gate. With 16 on the x4 gate,
+# the extracted leaves of spread register groups reached 101 ps of slew at TT.
+set clock_gate_group 8
+set clock_gate_leaf_cell ICGx5_ASAP7_75t_L
 
 # Leaf clusters of at most 20 sinks within 40 um
 set clock_cluster_size 20

@@ -54,11 +54,11 @@ set place_density 0.60
 set setup_margin 10
 set hold_margin 8
 set hold_buffer_percent 30
+set eco_slew_margin 10
 
-# Routing and finishing
-# The slice goes from global to detailed routing without a repair in between, because a
-# second global route of its congested core takes 15 minutes
-set grt_repair 0
+# Routing and finishing. Repair on the global routes is worth its second global route
+# (15 minutes): without it the routed slice missed setup by 82 ps.
+set grt_repair 1
 
 # Detailed routing stops after twelve passes. The markers fell from 16,406 to 4,032 and
 # 3,823 in the first three passes and to 24 in the fourth.

@@ -2,7 +2,7 @@
 
 TOP_BUILD    := build/ifd_top
 TOP_DIR      := flow/ifd_top
-TOP_ENV      := BLOCK=ifd_top BUILD=$(TOP_BUILD) BLOCK_DIR=$(TOP_DIR) SDC_DIR=constraints/ifd_top
+TOP_ENV       = BLOCK=ifd_top BUILD=$(TOP_BUILD) BLOCK_DIR=$(TOP_DIR) SDC_DIR=constraints/ifd_top SLICE_VIEWS=$(SLICE_VIEWS)
 TOP_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ifd_top.json)
 TOP_SDC      := $(wildcard constraints/ifd_top/*.sdc)
 TOP_LIBRARY  := flow/lib.tcl flow/scan.tcl $(TOP_DIR)/setup.tcl
@@ -11,13 +11,14 @@ TOP_SETTINGS  = ifd_top $(filter-out $(BLOCK),$(SETTINGS))
 
 SLICE_BUILD  := build/ifd_slice
 SLICE_VIEWS  := $(SLICE_BUILD)/views
+export SLICE_VIEWS
 SLICE_ENV    := BLOCK=ifd_slice BUILD=$(SLICE_BUILD) BLOCK_DIR=flow/ifd_slice SDC_DIR=constraints/ifd_slice
 SLICE_SDC    := $(wildcard constraints/ifd_slice/*.sdc)
-SLICE_DB      = $(firstword $(wildcard $(addprefix $(SLICE_BUILD)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+SLICE_DB      = $(firstword $(wildcard $(addprefix $(SLICE_BUILD)/,6_final.odb 5_3_eco.odb 5_route.odb 4_cts.odb 3_place.odb)))
 SLICE_LEF    := $(SLICE_VIEWS)/ifd_slice.lef
 SLICE_LIB    := $(SLICE_VIEWS)/ifd_slice_slow.lib
 
-.PHONY: slice-abstract top-synth top-floorplan top-place top-report top-cts top-grt top-route top-finish
+.PHONY: slice-abstract top-synth top-floorplan top-place top-report top-cts top-grt top-route top-eco top-finish
 
 # LEF and Liberty views from the newest slice database, one session a corner
 slice-abstract:
@@ -66,8 +67,8 @@ top-report:
 
 # Clock tree to GDS with the library's stages, on the slice's views of each corner and
 # its GDS
-TOP_VARS = BLOCK=ifd_top BUILD=$(TOP_BUILD) BLOCK_DIR=$(TOP_DIR) SDC_DIR=constraints/ifd_top \
-  VIEWS_IN="$(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/ifd_slice_fast.lib" \
+TOP_VARS = BLOCK=ifd_top BUILD=$(TOP_BUILD) BLOCK_DIR=$(TOP_DIR) SDC_DIR=constraints/ifd_top SLICE_VIEWS=$(SLICE_VIEWS) \
+  VIEWS_IN="$(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/ifd_slice_fast.lib $(SLICE_VIEWS)/ifd_slice_slow.latency" \
   LEFS_GDS="$(LEFS_GDS) $(SLICE_LEF)" GDS_IN=$(SLICE_BUILD)/6_final.gds
 
 top-cts: top-place
@@ -79,5 +80,8 @@ top-grt: top-cts
 top-route: top-grt
 	@$(MAKE) --no-print-directory route-stage $(TOP_VARS)
 
-top-finish: top-route
+top-eco: top-route
+	@$(MAKE) --no-print-directory eco-stage $(TOP_VARS)
+
+top-finish: top-eco
 	@$(MAKE) --no-print-directory finish-stage gds-stage $(TOP_VARS)

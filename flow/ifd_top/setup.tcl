@@ -12,7 +12,7 @@ set modes {func swoff shift}
 set vt_list {LVT RVT SLVT}
 set macro_masters {}
 set slice_master ifd_slice
-set slice_views build/ifd_slice/views
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/ifd_slice/views"}]
 set flop_cell DFFHQNx1
 set scan_cell SDFHx1
 set clock_gate_cell ICGx1_ASAP7_75t_R
@@ -72,10 +72,15 @@ set switched_slices {4 5 6 7}
 set bump_pitch 50
 set bump_pad 16
 
-# Layers
+# Layers. Over the slices the top has only M6 and M7, so its long nets are estimated on
+# M6. Global routing first overflowed on M6 over slice 3, where every slice's descriptor
+# and configuration bits turn towards the engine pins, with M6 at the same adjustment as the
+# lower layers. Its long straight wires need less room than the crowded lower layers.
 set signal_layers M2-M7
 set clock_layers M2-M7
 set layer_adjustment 0.25
+set layer_adjustments {M6-M7 0.10}
+set signal_wire_layer M6
 
 # Placement
 set place_density 0.60
@@ -84,6 +89,7 @@ set place_density 0.60
 set setup_margin 10
 set hold_margin 8
 set hold_buffer_percent 30
+set eco_slew_margin 10
 
 # Routing and finishing
 # Repair on the global routes of the top's long nets
