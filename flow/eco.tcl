@@ -74,8 +74,10 @@ utl::info FLW 70 "[llength $changed] cells added or resized, $rebuilt nets to ro
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 report_route_violations $build/reports/5_3_eco_drc.rpt
 
+# The router's patches are lost at extraction, so the database is written first. Without
+# them sign-off read 14,464 minimum-area markers on M2.
+save_stage 5_3_eco
 extract_routed $build/5_3_eco.spef
 report_tns
 report_wns
 report_worst_slack -min
-save_stage 5_3_eco

@@ -363,3 +363,13 @@ linked in the last column.
      - 36,600
      - 80.8%
      - same
+   * - e1
+     - as s13
+     - slice routed ECO on run r3: repair on extracted routes, detailed route again
+     - -37.5
+     - -2,756
+     - +2,315.2
+     - hold +5.4 ps; markers 0 after six passes
+     - 29,353
+     - 53.8%
+     - `Slice routed ECO <2026-12-20-slice-eco.rst>`_

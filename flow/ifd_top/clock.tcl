@@ -64,7 +64,7 @@ proc register_clock_pins {} {
 proc add_node {name master net x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -185,7 +185,7 @@ proc delay_pin {pin name x y} {
   global delay_buffer
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [$pin getNet]
   [$buffer findITerm Y] connect $output
