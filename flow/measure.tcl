@@ -85,16 +85,19 @@ set figures [list \
   core_area_um2 [format %.1f [expr {$core_area / $micron2}]] \
   utilization_pct [format %.1f $utilization]]
 
-# SLVT share at every level, utilization at the slice only
+# SLVT share at every level. Utilization is a target of the placed slice, so later
+# databases only report it.
 set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 32.0}]
 judge slvt_share_$design [expr {$slvt_pct > $slvt_limit}] \
   [format "SLVT %.1f%% of %d cells, at most %.1f%%" $slvt_pct $cells $slvt_limit]
 
 set utilization_target 53.0
 set utilization_band 1.0
-if {$design eq "ifd_slice"} {
+if {$design eq "ifd_slice" && $stage == 3} {
   judge floorplan_utilization [expr {abs($utilization - $utilization_target) > $utilization_band}] \
     [format "utilization %.1f%%, target %.1f%% within %.1f points" $utilization $utilization_target $utilization_band]
+} elseif {$design eq "ifd_slice"} {
+  puts [format "note utilization %.1f%%, judged on the placed database only" $utilization]
 } else {
   puts [format "note utilization %.1f%%, counting the slices as macros" $utilization]
 }

@@ -47,3 +47,60 @@ passes, and clock gates that drive fewer registers or a larger leaf buffer.
      - 0.175% / 0.155% against the slice's 0.4%
    * - Wire length
      - 320,880 um
+
+Second whole run, after the routed ECO
+--------------------------------------
+
+The slice of run e1 (96-byte window, routed ECO) went through ``signoff run
+signoff/ifd_slice.toml`` in full four times. The first pass of that run read its database
+before the ECO stage saved it ahead of extraction, and failed routing and DRC on 14,464
+minimum-area markers; the figures below are from the run on the database with the
+router's patches. Routing, DRC and LVS now pass, and so does hold at every corner::
+
+  OPEN  slack        34 of 36 items passed
+        fail setup/func/SS: -0.045336 ns (at least 0), pbw_ready to u_buf.head[249]$_DFF_P_/D;
+             216 of 8497 endpoints miss
+        fail output_setup/func/SS: -0.000734 ns, u_buf.head[154]$_DFF_P_/QN to pbw_data[117]
+  OPEN  clocks       slew/func/TT: 64.861 ps (at most 60), u_buf.skid[70]$_DFF_P_/CLK;
+             11 of 3946 pins over
+  OPEN  electrical   slew/func/SS: 16 pins over; worst _29036_/B2 0.3432 ns (at most 0.32)
+  PASS  drc          3 of 3 items passed
+  PASS  ir           drop/VDD 0.17086 %, drop/VSS 0.15543 % (at most 0.4)
+
+The record check compared the new figures with those of run r2 in ``runs/signoff.csv`` and
+failed on every figure that the 96-byte window moved (cell area, synthesized cells, wire
+length, latency, slack). Those rows describe a netlist that no longer exists, so they were
+removed. The next run stopped the record check for want of a row, and the last run, with
+``--record``, wrote the new rows and ended ``SIGNOFF OPEN``: 24 checks pass, and setup slack,
+clock-pin slew and signal slew stand in the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r2
+     - Run e1
+   * - Setup slack at SS
+     - -82.5 ps, 409 endpoints
+     - -45.3 ps, 216 endpoints
+   * - Hold slack, worst corner
+     - -9.2 ps at FF
+     - +7.2 ps at FF
+   * - Router markers, shorts
+     - 24, 3
+     - 0, 0
+   * - Clock-pin slew at TT
+     - 101 ps on 20 pins
+     - 64.9 ps on 11 pins
+   * - Signal slew over 320 ps at SS
+     - 165 pins, worst 505 ps
+     - 16 pins, worst 343 ps
+   * - Power (typical corner, workload)
+     - 54.0 mW
+     - 54.1 mW
+   * - Static IR drop, VDD / VSS
+     - 0.175% / 0.155%
+     - 0.171% / 0.155%
+   * - Wire length
+     - 320,880 um
+     - 296,977 um

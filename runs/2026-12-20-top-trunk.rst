@@ -75,6 +75,23 @@ receive bit launched at that reference then reaches the slice before its hold wi
 The chain must be matched at both corners, or the top's registers placed half-way between
 the two, before the top's instance count can approach its limit of 27,000.
 
+Global routing
+--------------
+
+The global routing of run t10c was stopped after 21 of its 50 extra passes and 71 minutes,
+still removing overflow. The same short run of two passes as on run t7c shows the overflow
+a third of what it was, and still mostly on M6 over slice 3 (3,316 of 8,769 between x = 350
+and 400 um)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1126900        322746           28.64%             3 /  0 / 823
+  M4             1087904        312179           28.70%             4 /  0 / 393
+  M6             1863943        699607           37.53%             4 /  0 / 7525
+  M7             3557063         23284            0.65%             1 /  0 /  4
+
+Every descriptor and configuration bit of eight slices still turns towards the engine pins
+at the middle of the north edge. The top has no routed database yet.
+
 .. list-table::
    :header-rows: 1
 

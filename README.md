@@ -10,49 +10,53 @@ neighbour's 512-bit bus across the die in two cycles and isolates the four slice
 on a switched supply. The block has two levels: `ifd_slice`, hardened once and placed
 eight times with six SRAMs each, and `ifd_top`.
 
-![Placed ifd_slice](runs/slice_place.png)
+![Routed ifd_slice](runs/slice_route.png)
 
-The slice of run s12 (90 x 180 um), placed: the fragment SRAMs at the bottom of the two
-columns, the binding SRAMs above them, the logic between the columns. Below, the placed
-top of run t7 (812 x 208 um), with the eight slices under the always-on strip.
+The routed slice of run e1 (90 x 180 um): the fragment SRAMs at the bottom of the two
+columns, the binding SRAMs above them, the logic between the columns. Below, the top of run
+t10c (812 x 208 um) after its clock tree, with the eight slices under the always-on strip
+and the bus stages in the channels beside slices 2 and 5.
 
-![Placed ifd_top](runs/top_place.png)
+![ifd_top after its clock tree](runs/top_cts.png)
 
 ## Status
 
-The design is not signed off. The slice has been taken to GDS (run r2) and through a whole
-`signoff` run: 22 of its checks pass and it fails on setup and hold slack, 24 router
-markers with the 3 shorts that they cause, clock-pin slew and signal slew. The top has a
-clock tree (run t7c); its global routing was stopped while still removing overflow, so it
-has no routed database, no GDS and no whole `signoff` run yet. The RTL is not frozen,
-because the top's timing still calls for changes. Every open item stands in
-`signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at d91b4d3: later RTL changes need a
+reason from a report, a review or a failing test. The slice has been taken to GDS through
+a routed ECO (run e1) and through a whole `signoff` run, which ends `SIGNOFF OPEN`: 24
+checks pass, and setup slack, clock-pin slew and signal slew are open. The top has a clock tree (run t10c) but no routed
+database, no GDS and no `signoff` run: its global routing still overflows over slice 3,
+where every slice's descriptor and configuration bits turn towards the engine pins, and its
+hold repair at FF adds thousands of buffers, because its registers line up with the
+slices' registers at SS only. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
-| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run r2 |
-| Latency, first beat to descriptor | at most 24 cycles | 17 | `signoff` on the slice, run r2 |
-| Slice setup / hold slack, signoff at SS / FF | at least 0 | -82.5 / -9.2 ps (open) | `signoff` on the slice, run r2 |
-| Slice router markers, shorts | none | 24 markers, 3 shorts (open) | `signoff` on the slice, run r2 |
-| Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.175% on VDD, 0.155% on VSS, 54.0 mW | `signoff` on the slice, run r2 |
-| Slice DRC, LVS | no class beyond a stock block's | DRC passes; LVS fails on the 3 shorts (open) | `signoff` on the slice, run r2 |
-| Slice placed instances | about 26,000 | 29,273 placed, 31,658 routed | runs s12, r2 |
-| Slice utilization | 53% | 54.8% placed, 56.3% routed (open) | runs s12, r2 |
-| Slice clock latency and skew at SS | reported | 122 to 188 ps, skew 44 ps | `make measure` on run r2 |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -127.4 / -127.4 / +1,624 ps placed, -190.5 ps after the tree (open) | runs t7, t7c |
-| Top own instances | about 13,500, at most 27,000 | 28,196 placed, 33,388 after the tree (open) | runs t7, t7c |
-| SLVT share, slice / top | at most 32% | 17.3% / 9.2% | `make measure` on run r2, run t7c |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | pass at both levels | `.ci/run` at 053b665 |
-| Line and branch coverage | 90% | pass at both levels | `signoff` on the slice, run r2 |
-| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the trees of s12 and t7c |
-| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the trees of s12 and t7c |
-| Top IR drop, DRC, LVS, flat timing | as specified | not run yet | |
+| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run e1 |
+| Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run e1 |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | -45.3 / +7.2 ps (setup open) | `signoff` on the slice, run e1 |
+| Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run e1 |
+| Slice clock-pin slew at TT | at most 60 ps | 64.9 ps on 11 of 3,946 pins (open) | `signoff` on the slice, run e1 |
+| Slice signal slew | at most 320 ps | 16 pins over at SS, worst 343 ps (open) | `signoff` on the slice, run e1 |
+| Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.171% on VDD, 0.155% on VSS, 54.1 mW | `signoff` on the slice, run e1 |
+| Slice placed instances | about 26,000 | 26,207 placed, 29,353 routed | runs s13, e1 |
+| Slice utilization | 53% | 51.7% placed, 53.8% routed (open) | runs s13, e1 |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -18.1 / +12.5 / +2,181 ps placed; -52.9 ps func after the tree (open) | runs t10, t10c |
+| Top own instances | about 13,500, at most 27,000 | 27,152 placed, 36,600 after the tree (open) | runs t10, t10c |
+| SLVT share, slice / top | at most 32% | 14.6% / 7.6% | `make measure` on runs e1 and t10c |
+| Clock latency and skew at SS, slice / top | reported | 180 to 292 ps, skew 86 ps / 610 to 773 ps, skew 81 ps | `make measure` on runs e1 and t10c |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 28 of 30 and 19 of 20 | `.ci/run` at 4b0b7ad |
+| Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 4b0b7ad |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the netlists of e1 and t10c |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e1 and t10c |
+| Top routing, IR drop, DRC, LVS, flat timing | as specified | not run | |
 
 The run table in `runs/` lists every run that decided something, each with its record.
-Figures of the top rest on views of the slice written from its clock-tree database, so
-they are estimates. The IR maps of the slice's rails are `runs/slice_ir_vdd.png` and
-`runs/slice_ir_vss.png` (`make ir-map`, white for no drop, dark red for the worst).
+Figures of the top rest on views of the slice written from its routed database before the
+ECO (run r3), so they are estimates. The IR maps of the slice's rails are
+`runs/slice_ir_vdd.png` and `runs/slice_ir_vss.png` (`make ir-map`, white for no drop,
+dark red for the worst).
 
 ## Layout of the repository
 
@@ -80,8 +84,9 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (about 17 minutes on 15 cores from a clean checkout). It runs `signoff` for lock, design, bench and mutants at
-both levels, the four-state simulations, the slice from RTL through placement
+The test command is `.ci/run` (19 min 44 s on 15 cores from a clean checkout at 4b0b7ad,
+with a detailed route running beside it). It runs `signoff` for lock, design, bench,
+coverage and mutants at both levels, side by side, the four-state simulations, the slice from RTL through placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan and scan checks of the
 placed slice (`make check-floorplan`), and `signoff --early` at both levels.
