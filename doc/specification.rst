@@ -282,19 +282,19 @@ Floorplan
    * - Item
      - Plan
    * - Die
-     - 812 x 208 um, 3.9:1
+     - 812 x 214 um, 3.8:1
    * - Slices
      - 90 x 180 um (1:2), slice n at x = 12 + 100 n um and y = 6 um, so the channels
        between slices are 10 um wide (see Slice size below)
    * - South margin
      - 6 um, for the receive port buffers and the ``rx_tready`` clamps
    * - Strip
-     - the top 21 um, always on, holding the crossbar, the broadcast and the buffer-write
-       clamps
+     - the top 28 um (26.7 um of rows), always on, holding the crossbar, the broadcast and
+       the buffer-write clamps
    * - Pins
-     - receive streams under their slice, buffer writes over their slice, engine links at
-       the centre of the north edge, the neighbour bus in on the west and out on the east,
-       power control, clock, reset and scan on the west
+     - receive streams under their slice, buffer writes over their slice, engine links
+       over the middle half of the north edge (x = 206 to 606 um), the neighbour bus in on
+       the west and out on the east, power control, clock, reset and scan on the west
 
 Inside a slice, the six SRAMs stand in two columns along the west and east edges with their
 pins facing the logic between them. The west column is mirrored. The fragment SRAMs are
@@ -311,7 +311,21 @@ is on ``VDD_AO``.
 
 The neighbour bus stages sit in the channels between slices 2 and 3 and between slices 5
 and 6, where the top owns every layer, so the bus drops from M6 to its flops without taking
-M7 over a slice. The legs are about 306, 300 and 206 um.
+M7 over a slice. The legs are about 306, 300 and 206 um. Each leg is one M6 wire driven by
+a BUFx12f beside its source, with no repeater on the way. A leg of 306 um has about 200 ps
+of wire RC at SS, well inside its cycle or port budget. Left to repair, the legs took
+about 1,350 repeaters (run t10), and M6 overflowed where their wires came down to those in
+the channels between slices 3 and 5.
+
+Each engine link's 66 pins are grouped, engine 0 westmost, over the middle half of the north
+edge.
+
+The strip is 6 um taller than the plan's 21 um. At the middle of the strip the crossbar's
+head buses from all eight slices, the broadcast's requests and writes, the scan and clock
+nets and the local wiring of the crossbar's 3,300 gates need more horizontal tracks than
+M2, M4 and M6 offer in 21 um, and the rest turned down onto M6 over slice 3. With rows of
+20.7 um, global routing still overflowed after 34 extra passes (run t11). With 26.7 um it
+routed without overflow (run t13).
 
 A few of the top's registers have a placement region of their own. The reset synchronizer
 and the registers that sample ``pc_sw_drain``, ``pc_sw_iso`` and ``pc_sw_rst_n`` sit in the
@@ -336,29 +350,31 @@ delay. The SRAM clock pins are taken off the net before the tree is built, and e
 joined to the nearest leaf net that arrives within 15 ps of the registers' median, so the
 SRAMs are clocked with the registers around them.
 
-At the top, a slice's registers sit behind its clock pin by its own tree's median latency,
-which the slice's abstract writes beside each timing view (231.6 ps at SS and 149.1 ps at
-FF for the routed slice of run r3). The slices' pins therefore come off the net before the
-top's tree is built and get a tree of their own: a buffer beside the clock port feeds an
-H-tree along the strip, with its root half-way between slices 3 and 4 and buffers above the
-middle of each half, each quarter and each pair of slices, so that every slice pin is the
-same wire length from the root.
+The top's registers lie along a die 812 um wide, and the tree builder's own tree over that
+shape clocked them from 379 to 947 ps. They hang instead on a trunk of our own, an H-tree
+along the strip with a node over each half slice. Below each node one leaf takes the
+strip's registers and one each 45 um of the channel's height, since the bus stages fill
+two channels from top to bottom. The tree builder grows a local tree below each leaf, and
+leaves whose registers arrive early get buffers ahead of them until every leaf is within
+about 10 ps of the latest.
 
-The top's own registers lie along a die 812 um wide, and the tree builder's own tree over
-that shape clocked them from 379 to 947 ps. They hang instead on a trunk of our own, a
-second H-tree along the strip with a node over each half slice. Below each node one leaf
-takes the strip's registers and one each 45 um of the channel's height, since the bus
-stages fill two channels from top to bottom. The tree builder grows a local tree below
-each leaf, and leaves whose registers arrive early get buffers ahead of them until every
-leaf is within about 10 ps of the latest. Last, a chain of buffers beside the port delays
-whichever tree is early, so that the top's registers arrive one slice latency after the
-slices' pins at SS. Both levels' registers then see the clock at about the same time, which
-is what the slices' port budgets assume.
+A slice's registers sit behind its clock pin by its own tree's median latency, which the
+slice's abstract writes beside each timing view (231.0 ps at SS and 148.5 ps at FF for the
+final slice of run e1). Each slice's pin therefore has a leaf of its own on the node nearest
+it, and buffers ahead of every register leaf delay the top's registers until the slices'
+registers line up with them. Below the node both paths are mostly cells, so the match holds
+at both corners: in run t11 the slices' registers arrive 13 ps after the top's at SS and
+18 ps after at FF. An earlier top gave the slices a separate H-tree of long wires from the
+port, matched at SS. At FF its wires, whose delay does not change with the corner, left the
+slices' registers 100 ps behind the top's, and hold at the slices' receive inputs took
+8,457 buffers (run t10c).
 
-The match holds at SS only. The slices' H-tree is mostly long wires, whose delay does not
-change with the corner, while the slice's own tree and the top's local trees are mostly
-cells, so at FF the top's registers arrive about 100 ps before the slices' registers, and
-hold at the slices' receive inputs then takes thousands of buffers (run t10c).
+The top's insertion delay is still about 710 ps at SS, and the port budgets count from the
+mean arrival, so a path from a top port into a slice loses about 60 ps to on-chip variation
+at SS and 45 ps at FF. That leaves the receive inputs with 26 ps of setup at SS and -29 ps of
+hold at FF after the tree (run t11), too little for delay cells, which take twice as long at
+SS as at FF. On the global routes the tree read about 190 ps slower than estimated (run
+t13n), because its routes through the crowded strip take M2 and M4 as well as M5 to M7.
 
 Sizes and margins
 -----------------

@@ -17,6 +17,8 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format end
 
 # Repair on the global routes, then legalize and route again. The incremental mode of the
 # router stopped here with an edge usage of 65535 (GRT-0228), so the second pass is whole.

@@ -75,9 +75,19 @@ proc read_mode_sdc {mode} {
 # The flow leaves scan_en free with the whole period, so that repair buffers its fanout and
 # the shift paths are timed. The mode constraints still hold it for the reports.
 proc free_scan_en {} {
+  global scan_cell
   set port [get_ports scan_en]
   unset_case_analysis $port
   set_input_delay {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] 0 $port
+
+  # A block whose enable tree or chains span more than a cycle of the functional clock
+  # times them against the shift period, which is what shift mode times them at
+  if {[info exists ::scan_shift_cycles]} {
+    set flops [get_cells -filter "ref_name =~ ${scan_cell}_*"]
+    set scan_pins [get_pins -of_objects $flops -filter "lib_pin_name == SE || lib_pin_name == SI"]
+    set_multicycle_path -setup $::scan_shift_cycles -to $scan_pins
+    set_multicycle_path -hold [expr {$::scan_shift_cycles - 1}] -to $scan_pins
+  }
 }
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves the

@@ -373,3 +373,73 @@ linked in the last column.
      - 29,353
      - 53.8%
      - `Slice routed ECO <2026-12-20-slice-eco.rst>`_
+   * - t11
+     - as t8
+     - top placed on the final slice's views (run e1); neighbour bus legs on one strong buffer each, engine pins over the middle 400 um
+     - +2.3
+     - 0
+     - +2,123.4
+     - swoff +4.2
+     - 26,457
+     - 80.4%
+     - `Top clock on a shared trunk <2026-12-21-top-congestion.rst>`_
+   * - t11c
+     - as t8
+     - top clock tree, each slice's pin on a leaf of the register trunk
+     - -44.6
+     - -4,493
+     - +2,064.5
+     - hold -28.8 ps after 6,872 buffers; slices' registers +13 ps late at SS, +18 ps at FF
+     - 34,263
+     - 80.9%
+     - same
+   * - t11g
+     - as t8
+     - top global route of t11c, M6 and M7 adjustment 0; stopped after 34 of 50 extra passes
+     - \-
+     - \-
+     - \-
+     - two-pass diagnostic: overflow 420 / 343 / 1,997 on M2 / M4 / M6
+     - \-
+     - \-
+     - same
+   * - t12
+     - as t8
+     - as t11, each engine link's output registers in a band under its pins; tree stage stopped (DPL-0036)
+     - -177.6
+     - -5,224
+     - \-
+     - two-pass diagnostic: overflow 49,206 / 54,054 / 96,299
+     - 25,847
+     - 80.3%
+     - same
+   * - t13
+     - as t8
+     - as t11 on a die 214 um high (strip rows 26.7 um)
+     - -21.1
+     - -22
+     - +2,125.3
+     - swoff -1.3; two-pass diagnostic: overflow 9 / 4 / 656
+     - 25,979
+     - 78.1%
+     - same
+   * - t13c
+     - as t8
+     - top clock tree of t13
+     - -55.5
+     - -401
+     - +2,086.7
+     - hold -14.0 ps after 6,462 buffers; slices' registers +14 ps late at SS, +19 ps at FF
+     - 33,422
+     - 78.5%
+     - same
+   * - t13n
+     - as t8
+     - top global route of t13c with no repair, then detailed routing started
+     - -381.8
+     - -103,465
+     - +1,525.2
+     - hold -79.2 ps func, -66.1 ps shift; overflow 0 after 15 extra passes
+     - 33,422
+     - 78.5%
+     - same

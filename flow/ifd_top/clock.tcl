@@ -7,16 +7,21 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # against the platform's estimate of 51
 set clock_wire_layer M5
 
-# The slices come off the tree before it is built and get a balanced tree of their own
+# The slices' clock pins come off the tree before it is built and hang on the top's trunk,
+# whose nodes are these buffers
 set macro_clock_pins {ifd_slice clk_core}
-set slice_clock_root BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
 
-# The top's registers are delayed by a chain of these buffers until they arrive after the
-# slices' pins by the slice's own median register latency at SS, which its abstract writes
-# beside the slow view, so that both levels' registers line up
-set handle [open $slice_views/${slice_master}_slow.latency]
-set slice_insertion [string trim [read $handle]]
-close $handle
+# The slice's own median register latency at SS and FF, which its abstract writes beside
+# each view. The slices' pins are delayed until their registers line up with the top's.
+proc read_latency {view} {
+  global slice_views slice_master
+  set handle [open $slice_views/${slice_master}_$view.latency]
+  set latency [string trim [read $handle]]
+  close $handle
+  return $latency
+}
+set slice_insertion [dict create SS [read_latency slow] FF [read_latency fast]]
 set delay_buffer BUFx4_ASAP7_75t_L
 
 set clock_gate_group 8
@@ -32,14 +37,28 @@ set delay_link_ps 30
 set clock_cluster_size 20
 set clock_cluster_diameter 60
 
-# Median latency in ps of the clock pins given, at the current corner's late arrival
-proc median_arrival {pins} {
+# Median late arrival in ps of the clock pins given, at one corner
+proc median_arrival {pins corner} {
   set arrivals {}
   foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path ne "NULL"} {
-      lappend arrivals [expr {[$path arrival] * 1e12}]
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
     }
+    $paths finish
+    if {$latest ne ""} {
+      lappend arrivals $latest
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 76 "no clock arrival at $corner"
   }
   set arrivals [lsort -real $arrivals]
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -56,11 +75,6 @@ proc register_clock_pins {} {
   return $pins
 }
 
-# The slices' clock pins on a tree of their own, and a chain of buffers between the port
-# and the register tree. The slices' tree is an H-tree along the strip: a root half-way
-# between slices 3 and 4, then buffers above the middle of each half, each quarter and each
-# pair of slices, so that every slice's pin is the same wire length from the root. Both
-# start at a buffer beside the port, so that repeaters on one never delay the other.
 proc add_node {name master net x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -71,20 +85,6 @@ proc add_node {name master net x y} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $output
-}
-
-proc build_node {node net master strip_y} {
-  upvar count count
-  lassign $node x children
-  set output [add_node slice_clock_$count $master $net $x $strip_y]
-  incr count
-  foreach child $children {
-    if {[llength $child] == 2} {
-      build_node $child $output $master $strip_y
-    } else {
-      $child connect $output
-    }
-  }
 }
 
 # Nodes of a trunk from the top node down, each {x y children}, with the sinks moved to the
@@ -117,9 +117,12 @@ proc build_trunk {node net master prefix} {
 # only leaves: one for its strip registers, and one for every span of the channel's height
 # below it, so that no local tree has to reach down the whole channel (the bus stages fill
 # two channels). A leaf that also drove other leaves moved them with its own delay links,
-# and balancing diverged.
+# and balancing diverged. Each slice's clock pin has a leaf of its own on the node nearest
+# it, so that the slices' and the top's registers share the trunk and differ only below a
+# node, where both trees are mostly cells. A separate tree of long wires to the slices was
+# matched at SS and reached the slices' registers 100 ps late at FF.
 proc clock_trunk {root} {
-  global slice_origin trunk_leaf_pitch trunk_channel_span slice_clock_root
+  global slice_origin trunk_leaf_pitch trunk_channel_span trunk_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -140,6 +143,12 @@ proc clock_trunk {root} {
       dict lappend groups $node $group $iterm
     }
   }
+  foreach pair $::held {
+    set iterm [lindex $pair 0]
+    set x [lindex [$iterm getAvgXY] 1]
+    set node [expr {max(0, min($count - 1, round(double($x - $first) / $pitch)))}]
+    dict lappend groups $node slice $iterm
+  }
   set level {}
   for {set node 0} {$node < $count} {incr node} {
     set x [expr {$first + $node * $pitch}]
@@ -151,7 +160,7 @@ proc clock_trunk {root} {
       }
     }
     dict for {group iterms} $by_group {
-      if {$group eq "strip"} {
+      if {$group in {strip slice}} {
         lappend children [list $x $y $iterms]
       } else {
         set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
@@ -172,12 +181,21 @@ proc clock_trunk {root} {
     }
     set level $upper
   }
-  set master [[ord::get_db] findMaster $slice_clock_root]
+  set master [[ord::get_db] findMaster $trunk_buffer]
   set count 0
-  set leaves [build_trunk [lindex $level 0] $root $master clock_trunk]
-  set ::trunk_leaves $leaves
-  utl::info FLW 73 "register trunk of $count buffers and [llength $leaves] leaves from y [expr {double($y) / $dbu}] um"
-  return $leaves
+  set ::trunk_leaves {}
+  set ::slice_leaves {}
+  foreach leaf [build_trunk [lindex $level 0] $root $master clock_trunk] {
+    set sinks [lmap iterm [[$block findNet $leaf] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[[[lindex $sinks 0] getMaster] getName] eq $::slice_master} {
+      lappend ::slice_leaves $leaf
+    } else {
+      lappend ::trunk_leaves $leaf
+    }
+  }
+  utl::info FLW 73 "register trunk of $count buffers, [llength $::trunk_leaves] register leaves and\
+    [llength $::slice_leaves] slice leaves from y [expr {double($y) / $dbu}] um"
+  return $::trunk_leaves
 }
 
 # One link of the delay chain ahead of an input pin, at the location given
@@ -218,7 +236,7 @@ proc balance_trunk_leaves {tolerance} {
     worst_slack -max
     set arrivals [dict create]
     foreach leaf $::trunk_leaves {
-      set arrival [median_arrival [leaf_sinks $leaf]]
+      set arrival [median_arrival [leaf_sinks $leaf] SS]
       if {$arrival ne ""} {
         dict set arrivals $leaf $arrival
       }
@@ -250,97 +268,59 @@ proc balance_trunk_leaves {tolerance} {
   utl::info FLW 75 "$number buffers balance the trunk's leaves"
 }
 
-# Moves every load of a net to the end of a new link of the chain, and returns that end
-proc add_delay_link {net number x y} {
-  global delay_buffer
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set master [[ord::get_db] findMaster $delay_buffer]
-  set output [add_node clock_delay_$number $master $net $x $y]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
+# Links ahead of the driver of each leaf net given
+proc delay_leaves {leaves links} {
+  set block [ord::get_db_block]
+  foreach leaf $leaves {
+    foreach iterm [[$block findNet $leaf] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [$iterm getInst]
+      }
+    }
+    lassign [$input getLocation] x y
+    for {set link 0} {$link < $links} {incr link} {
+      delay_pin [$input findITerm A] clock_align_$::align_links $x $y
+      incr ::align_links
+    }
   }
-  return $output
 }
 
+# The slices' registers lag their pins by the slice's own insertion. Links go ahead of the
+# slices' leaves when the slices' registers are early at SS, or ahead of every register
+# leaf when they are late. FF is reported, since hold at the slices' inputs depends on it.
 proc clock_macros {held} {
-  global clock_port slice_clock_root slice_insertion
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set port [$block findBTerm $clock_port]
-  set root [$port getNet]
-  lassign [$port getFirstPinLocation] -> port_x port_y
-  set master [[ord::get_db] findMaster $slice_clock_root]
-
-  # The register tree behind the first link, the slices' tree behind its own buffer
-  set chain [add_delay_link $root 0 [expr {$port_x + 3000}] $port_y]
-  set feed [add_node slice_clock_feed $master $root [expr {$port_x + 3000}] [expr {$port_y - 1080}]]
-
-  # Slice pins by slice, west to east, and leaves over each pair of slices upwards to one root
-  set pins {}
-  foreach pair $held {
-    set iterm [lindex $pair 0]
-    lassign [$iterm getAvgXY] -> x y
-    lappend pins [list $x $iterm]
-  }
-  set pins [lsort -integer -index 0 $pins]
-  set die [$block getDieArea]
-  set slice_top [[[[lindex [lindex $pins 0] 1] getInst] getBBox] yMax]
-  set strip_y [expr {($slice_top + [$die yMax]) / 2}]
-  set level {}
-  for {set index 0} {$index < [llength $pins]} {incr index 2} {
-    lassign [lindex $pins $index] west_x west_pin
-    lassign [lindex $pins [expr {$index + 1}]] east_x east_pin
-    lappend level [list [expr {($west_x + $east_x) / 2}] [list $west_pin $east_pin]]
-  }
-  while {[llength $level] > 1} {
-    set upper {}
-    foreach {west east} $level {
-      lappend upper [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] [list $west $east]]
-    }
-    set level $upper
-  }
-  set count 0
-  build_node [lindex $level 0] $feed $master $strip_y
-  utl::info FLW 72 "slice clock H-tree of $count buffers at y [expr {double($strip_y) / $dbu}] um"
-
-  # Repeaters on the long branches before anything is measured
+  global slice_insertion delay_link_ps
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_clock_nets
   detailed_placement
-  estimate_parasitics -placement
-  worst_slack -max
-
   balance_trunk_leaves $::trunk_tolerance
 
   set slice_pins [lmap pair $held {sta::find_pin [[[lindex $pair 0] getInst] getName]/[[[lindex $pair 0] getMTerm] getName]}]
-  set needed [expr {[median_arrival $slice_pins] + $slice_insertion - [median_arrival [register_clock_pins]]}]
-  utl::info FLW 70 [format "slice pins at %.0f ps, top registers at %.0f ps, %.0f ps to add" \
-    [median_arrival $slice_pins] [median_arrival [register_clock_pins]] $needed]
-
-  # Links ahead of the register tree when its registers are early, or ahead of the slices'
-  # tree when they are late
-  set links 1
-  set slice_links 0
-  while {abs($needed) > 10 && $links + $slice_links < 40} {
-    set step [expr {max(1, int(abs($needed) / $::delay_link_ps))}]
-    for {set added 0} {$added < $step} {incr added} {
-      if {$needed > 0} {
-        set chain [add_delay_link $chain $links [expr {$port_x + 3000}] [expr {$port_y + 1080 * $links}]]
-        incr links
-      } else {
-        delay_pin [[$block findInst slice_clock_feed] findITerm A] slice_clock_delay_$slice_links \
-          [expr {$port_x + 3000}] [expr {$port_y - 1080 * ($slice_links + 2)}]
-        incr slice_links
-      }
-    }
-    detailed_placement
+  set ::align_links 0
+  for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     worst_slack -max
-    set needed [expr {[median_arrival $slice_pins] + $slice_insertion - [median_arrival [register_clock_pins]]}]
+    set late {}
+    foreach corner {SS FF} {
+      set slices [expr {[median_arrival $slice_pins $corner] + [dict get $slice_insertion $corner]}]
+      set registers [median_arrival [register_clock_pins] $corner]
+      dict set late $corner [expr {$slices - $registers}]
+      utl::info FLW 70 [format "%s: slices' registers at %.0f ps, top registers at %.0f ps, slices %+.0f ps late" \
+        $corner $slices $registers [dict get $late $corner]]
+    }
+    set needed [dict get $late SS]
+    set links [expr {int(abs($needed) / $delay_link_ps + 0.5)}]
+    if {$links == 0} {
+      break
+    }
+    if {$needed > 0} {
+      delay_leaves $::trunk_leaves $links
+    } else {
+      delay_leaves $::slice_leaves $links
+    }
+    detailed_placement
   }
-  utl::info FLW 71 [format "%d links ahead of the register tree, %d ahead of the slices' tree, %.0f ps left" \
-    $links $slice_links $needed]
+  utl::info FLW 71 "$::align_links links align the slices' registers with the top's"
 }

@@ -88,8 +88,9 @@ dict for {index inst} $slices {
   incr placed [place_edge_pins pbw${index}_* north {*}[slice_pin_section $inst pbw_*] M5]
 }
 
-# Engine links on M7 at the centre of the north edge, above the buffer-write pins on M5
-set engine_span 100
+# Engine links on M7 over the middle half of the north edge, above the buffer-write pins
+# on M5, each link's pins together
+set engine_span 400
 set centre [expr {[lindex $die_area 2] / 2.0}]
 incr placed [place_edge_pins eng* north [expr {$centre - $engine_span / 2}] [expr {$centre + $engine_span / 2}] M7]
 

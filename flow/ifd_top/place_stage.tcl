@@ -67,6 +67,72 @@ check_constrained $mode
 save_stage 3_1_global
 
 buffer_ports
+
+# Each leg of the neighbour bus is one M6 wire from a strong buffer beside its source, and
+# repair leaves it alone. Repair had put repeaters in every channel on the way, and the
+# wires that came down from M6 to them overflowed M6 over slice 3 at global route. The
+# longest leg (306 um) has about 200 ps of wire RC, inside its cycle or port budget.
+proc strong_buffer {buffer x y} {
+  $buffer swapMaster $::bus_leg_buffer
+  $buffer setLocation $x $y
+  set leg [[$buffer findITerm Y] getNet]
+  $leg setDoNotTouch 1
+  return $leg
+}
+
+proc loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+set block [ord::get_db_block]
+set bus_leg_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set legs 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+
+  # From the port buffer to stage 1, and from stage 2 through its output buffer
+  if {[string match {u_nb_pipe.stage1*} [$inst getName]]} {
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] port_x port_y
+    strong_buffer [$driver getInst] $port_x $port_y
+    incr legs
+  } elseif {[string match {u_nb_pipe.stage2*} [$inst getName]]} {
+    foreach iterm [loads [[$inst findITerm QN] getNet]] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+        strong_buffer $buffer $x $y
+        [$inst getGroup] addInst $buffer
+        incr legs
+      }
+    }
+    continue
+  } else {
+    continue
+  }
+
+  # From stage 1 to stage 2, on a new buffer in stage 1's channel
+  set net [[$inst findITerm QN] getNet]
+  set buffer [odb::dbInst_create $block $bus_leg_buffer [$inst getName]_leg]
+  set leg [odb::dbNet_create $block [$inst getName]_leg]
+  foreach iterm [loads $net] {
+    if {[[$iterm getInst] getGroup] ne [$inst getGroup]} {
+      $iterm disconnect
+      $iterm connect $leg
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leg
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$inst getGroup] addInst $buffer
+  $leg setDoNotTouch 1
+  incr legs
+}
+if {$legs != 3 * 512} {
+  utl::error FLW 57 "$legs legs of the neighbour bus on a strong buffer, not [expr {3 * 512}]"
+}
+utl::info FLW 58 "$legs legs of the neighbour bus on a strong buffer each"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap

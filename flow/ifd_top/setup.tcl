@@ -35,9 +35,14 @@ set scan_first_chain 32
 set scan_exclude {u_reset_sync.* *iso_sample* *iso_enable*}
 set scan_enable_tree {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 8.0}
 
-# Floorplan
-set die_area {0 0 812 208}
-set core_area {1.08 1.08 810.918 206.82}
+# The enable tree spans the die, so the flow times it and the chain hops over four cycles
+# (3.36 ns, inside the 4 ns of shift) and leaves the functional paths to the repair
+set scan_shift_cycles 4
+
+# Floorplan. The strip's rows are 26.7 um high. With 20.7 um, the crossbar's wiring at the
+# middle of the strip still overflowed M2, M4 and M6 after 28 passes of global routing.
+set die_area {0 0 812 214}
+set core_area {1.08 1.08 810.918 212.76}
 set slice_origin {12 6}
 set slice_pitch 100
 set macro_halo {1.08 1.08}
@@ -73,13 +78,13 @@ set bump_pitch 50
 set bump_pad 16
 
 # Layers. Over the slices the top has only M6 and M7, so its long nets are estimated on
-# M6. Global routing first overflowed on M6 over slice 3, where every slice's descriptor
-# and configuration bits turn towards the engine pins, with M6 at the same adjustment as the
-# lower layers. Its long straight wires need less room than the crowded lower layers.
+# M6. Global routing overflowed on M6 over slice 3, where the crossbar's and the broadcast's
+# logic gathers, with M6 at 0.25 and then at 0.10. M6 and M7 carry long straight wires
+# with few pins, so they keep no reserve for the detailed router.
 set signal_layers M2-M7
 set clock_layers M2-M7
 set layer_adjustment 0.25
-set layer_adjustments {M6-M7 0.10}
+set layer_adjustments {M6-M7 0.0}
 set signal_wire_layer M6
 
 # Placement
@@ -91,9 +96,14 @@ set hold_margin 8
 set hold_buffer_percent 30
 set eco_slew_margin 10
 
+# Repair on the extracted routes routes the whole top again (over an hour), so the top
+# keeps its detailed routes until its routed paths have been read
+set eco_repair 0
+
 # Routing and finishing
-# Repair on the global routes of the top's long nets
-set grt_repair 1
+# Repair on the global routes needs a second global route of the whole top. The first
+# full pass routes without it, and its routed paths decide the repair.
+set grt_repair 0
 set route_iterations 20
 set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -14,21 +14,23 @@ eight times with six SRAMs each, and `ifd_top`.
 
 The routed slice of run e1 (90 x 180 um): the fragment SRAMs at the bottom of the two
 columns, the binding SRAMs above them, the logic between the columns. Below, the top of run
-t10c (812 x 208 um) after its clock tree, with the eight slices under the always-on strip
+t13n (812 x 214 um) after global routing, with the eight slices under the always-on strip
 and the bus stages in the channels beside slices 2 and 5.
 
-![ifd_top after its clock tree](runs/top_cts.png)
+![ifd_top after global routing](runs/top_grt.png)
 
 ## Status
 
 The design is not signed off. The RTL is frozen at d91b4d3: later RTL changes need a
 reason from a report, a review or a failing test. The slice has been taken to GDS through
 a routed ECO (run e1) and through a whole `signoff` run, which ends `SIGNOFF OPEN`: 24
-checks pass, and setup slack, clock-pin slew and signal slew are open. The top has a clock tree (run t10c) but no routed
-database, no GDS and no `signoff` run: its global routing still overflows over slice 3,
-where every slice's descriptor and configuration bits turn towards the engine pins, and its
-hold repair at FF adds thousands of buffers, because its registers line up with the
-slices' registers at SS only. Every open item stands in `signoff/pending` with its figure.
+checks pass, and setup slack, clock-pin slew and signal slew are open. The top now routes
+globally without overflow on a die 6 um taller (run t13n), and its detailed routing was
+started, but it has no routed database, GDS or `signoff` run yet. Its clock tree lines the
+slices' registers up with its own at both corners, but after global routing the tree is
+about 190 ps slower than estimated and setup misses by 382 ps and hold by 79 ps, so the top
+is taken through its first routing without repair. Every open item stands in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,19 +44,21 @@ slices' registers at SS only. Every open item stands in `signoff/pending` with i
 | Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.171% on VDD, 0.155% on VSS, 54.1 mW | `signoff` on the slice, run e1 |
 | Slice placed instances | about 26,000 | 26,207 placed, 29,353 routed | runs s13, e1 |
 | Slice utilization | 53% | 51.7% placed, 53.8% routed (open) | runs s13, e1 |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -18.1 / +12.5 / +2,181 ps placed; -52.9 ps func after the tree (open) | runs t10, t10c |
-| Top own instances | about 13,500, at most 27,000 | 27,152 placed, 36,600 after the tree (open) | runs t10, t10c |
-| SLVT share, slice / top | at most 32% | 14.6% / 7.6% | `make measure` on runs e1 and t10c |
-| Clock latency and skew at SS, slice / top | reported | 180 to 292 ps, skew 86 ps / 610 to 773 ps, skew 81 ps | `make measure` on runs e1 and t10c |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -21.1 / -1.3 / +2,125 ps placed; -55.5 / -45.3 / +2,087 ps after the tree; -381.8 ps func on the global routes (open) | runs t13, t13c, t13n |
+| Top hold slack, worst of SS and FF | at least 0 | -14.0 ps after the tree; -79.2 ps func and -66.1 ps shift on the global routes (open) | runs t13c, t13n |
+| Top own instances | about 13,500, at most 27,000 | 25,979 placed, 33,422 after the tree (open) | runs t13, t13c |
+| SLVT share, slice / top | at most 32% | 14.6% / 9.6% | `make measure` on runs e1 and t13n |
+| Clock latency and skew at SS, slice / top | reported | 180 to 292 ps, skew 86 ps / 854 to 1,081 ps on the global routes, skew 109 ps | `make measure` on runs e1 and t13n |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 28 of 30 and 19 of 20 | `.ci/run` at 4b0b7ad |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 4b0b7ad |
-| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the netlists of e1 and t10c |
-| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e1 and t10c |
-| Top routing, IR drop, DRC, LVS, flat timing | as specified | not run | |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the netlists of e1 and t13n |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e1 and t13n |
+| Top global routing overflow | none | 0 after 15 extra passes | run t13n |
+| Top detailed routing, IR drop, DRC, LVS, flat timing | as specified | not run to the end | |
 
 The run table in `runs/` lists every run that decided something, each with its record.
-Figures of the top rest on views of the slice written from its routed database before the
-ECO (run r3), so they are estimates. The IR maps of the slice's rails are
+Figures of the top rest on the final slice's views (run e1) and on the flow's own
+parasitics, so they are estimates. The IR maps of the slice's rails are
 `runs/slice_ir_vdd.png` and `runs/slice_ir_vss.png` (`make ir-map`, white for no drop,
 dark red for the worst).
 
