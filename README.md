@@ -49,8 +49,8 @@ is taken through its first routing without repair. Every open item stands in
 | Top own instances | about 13,500, at most 27,000 | 25,979 placed, 33,422 after the tree (open) | runs t13, t13c |
 | SLVT share, slice / top | at most 32% | 14.6% / 9.6% | `make measure` on runs e1 and t13n |
 | Clock latency and skew at SS, slice / top | reported | 180 to 292 ps, skew 86 ps / 854 to 1,081 ps on the global routes, skew 109 ps | `make measure` on runs e1 and t13n |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 28 of 30 and 19 of 20 | `.ci/run` at 4b0b7ad |
-| Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 4b0b7ad |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 28 of 30 and 19 of 20 | `.ci/run` at e96ad4a |
+| Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at e96ad4a |
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the netlists of e1 and t13n |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e1 and t13n |
 | Top global routing overflow | none | 0 after 15 extra passes | run t13n |
@@ -88,8 +88,9 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (19 min 44 s on 15 cores from a clean checkout at 4b0b7ad,
-with a detailed route running beside it). It runs `signoff` for lock, design, bench,
+The test command is `.ci/run` (24 min 25 s on 15 cores from a clean checkout at e96ad4a,
+with the top's detailed route on 14 threads beside it, and 16 min 14 s on the landing of
+88f3fee with the machine to itself). It runs `signoff` for lock, design, bench,
 coverage and mutants at both levels, side by side, the four-state simulations, the slice from RTL through placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan and scan checks of the
