@@ -374,7 +374,7 @@ mean arrival, so a path from a top port into a slice loses about 60 ps to on-chi
 at SS and 45 ps at FF. That leaves the receive inputs with 26 ps of setup at SS and -29 ps of
 hold at FF after the tree (run t11), too little for delay cells, which take twice as long at
 SS as at FF. On the global routes the tree read about 190 ps slower than estimated (run
-t13n), because its routes through the crowded strip take M2 and M4 as well as M5 to M7.
+t13n), because the router put most of it on M2 and M3 rather than on the upper layers.
 
 Sizes and margins
 -----------------

@@ -127,9 +127,10 @@ functional paths then read::
   worst slack min -79.22    u_slice6/rx_tdata[96]
 
 The required times show the capture clock at about 920 ps, against about 730 ps estimated
-after the tree. The tree was estimated with M5's resistance, while its routes in the
-crowded strip take M2 and M4 as well, and the router dropped the wide-spacing rule of
-several trunk nets to reduce congestion (GRT-0273). Leaves routed through the strip's
+after the tree. The tree was estimated with M5's resistance (19 ohm/um), but the global
+router put most of it on M2 and M3 (46 and 36 ohm/um). The trunk's guides in run t13n are
+about 80% M2 to M4 by length and 13% M6 and M7, and the router dropped the wide-spacing
+rule of several trunk nets to reduce congestion (GRT-0273). Leaves routed through the strip's
 middle slow down more than others, so skew grows, and setup and hold both suffer. Keeping
 the trunk on M6 and M7, and estimating it there, is the next change to the top's tree.
 
