@@ -163,5 +163,17 @@ latency from 854 to 1,081 ps at SS (skew 109 ps). ``make scan-flush`` passes thr
 top chains and the 4 slice chains (with the 0011 pattern through slices 4 to 7), and
 ``make isolation`` passes (3,982 of 3,982 top flops and 3,399 of 3,405 output bits known
 through 493 cycles of isolation, then the workload at 4.0 cycles a packet), each with its
-damaged copy failing, on the netlist written from this database. Its detailed routing was
-started on 14 threads and had not finished when this record was written.
+damaged copy failing, on the netlist written from this database.
+
+Its detailed routing on 14 threads took 54 minutes for the first pass, over a million um
+of wire, and left 19,362 markers spread over every layer::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Metal Spacing      270    434      0    989      0    278      0    487      0   1427      0      3
+  Short                0   1464     59    554     34    463     70    304     59    607      1      2
+  eolKeepOut           0   2397      0    707      0   1424      0    696      0    608      0      9
+  Total wire length on LAYER M6 = 419800 um.
+
+The second pass was slower still (30% after 24 minutes), so the top's detailed routing takes
+several hours on this machine, and this run was stopped before it ended. It needs a run of
+that length to itself, or a placement with less wire in the strip.

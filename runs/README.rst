@@ -435,11 +435,11 @@ linked in the last column.
      - same
    * - t13n
      - as t8
-     - top global route of t13c with no repair, then detailed routing started
+     - top global route of t13c with no repair, then detailed routing, stopped in its second pass
      - -381.8
      - -103,465
      - +1,525.2
-     - hold -79.2 ps func, -66.1 ps shift; overflow 0 after 15 extra passes
+     - hold -79.2 ps func, -66.1 ps shift; overflow 0 after 15 extra passes; 19,362 markers after the first routing pass
      - 33,422
      - 78.5%
      - same

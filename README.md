@@ -54,7 +54,8 @@ is taken through its first routing without repair. Every open item stands in
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the netlists of e1 and t13n |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e1 and t13n |
 | Top global routing overflow | none | 0 after 15 extra passes | run t13n |
-| Top detailed routing, IR drop, DRC, LVS, flat timing | as specified | not run to the end | |
+| Top detailed routing | no marker | 19,362 markers after the first pass (54 min on 14 threads); stopped in the second | run t13n |
+| Top IR drop, DRC, LVS, flat timing | as specified | not run | |
 
 The run table in `runs/` lists every run that decided something, each with its record.
 Figures of the top rest on the final slice's views (run e1) and on the flow's own
