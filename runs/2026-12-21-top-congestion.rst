@@ -131,8 +131,20 @@ after the tree. The tree was estimated with M5's resistance (19 ohm/um), but the
 router put most of it on M2 and M3 (46 and 36 ohm/um). The trunk's guides in run t13n are
 about 80% M2 to M4 by length and 13% M6 and M7, and the router dropped the wide-spacing
 rule of several trunk nets to reduce congestion (GRT-0273). Leaves routed through the strip's
-middle slow down more than others, so skew grows, and setup and hold both suffer. Keeping
-the trunk on M6 and M7, and estimating it there, is the next change to the top's tree.
+middle slow down more than others, so skew grows, and setup and hold both suffer.
+
+A diagnostic global route of the same tree with every clock net held to M5, M6 and M7
+(``set_routing_layers -clock M5-M7``, 9 minutes, no overflow) made it worse: -435.6 ps of
+setup and -129.1 ps of hold. The top's registers behind the broadcast then arrive at
+898 ps, while slice 5's pin arrives at 538 ps, and its registers 231 ps later::
+
+   897.92 source latency u_cfg_bcast.held[28]$_DFF_P_/CLK ^
+  -538.07 target latency u_slice5/clk_core ^
+   352.02 setup skew
+
+Whatever layers the tree takes, its leaves were balanced and lined up with the slices on
+estimates that the routes do not keep. The next change to the top's tree is to balance the
+leaves and line up the slices again on the global routes, before the repair there.
 
 First routing of the top
 ------------------------
