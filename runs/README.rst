@@ -563,3 +563,23 @@ linked in the last column.
      - 26,356 placed, 35,754 tree
      - 78.6%
      - `Top fan-out limit and grid vias (trial t16) <2026-12-21-top-fanout.rst>`_
+   * - b1
+     - d91b4d3 with the beat entries, both loaded in reset
+     - slice placed, tree and global route (trial)
+     - -2.0 placed, -7.7 tree, -26.6 global routes
+     - -7 placed, -17 tree, -2,887 global routes
+     - \-
+     - hold -0.2 ps on the global routes; worst path ``rst_n`` into the entries' enables
+     - 27,020 placed, 29,752 global routes
+     - 52.8% placed, 55.0% global routes
+     - `Slice beat store with two fixed entries (trials b1 to b3) <2026-12-21-slice-beat-entries.rst>`_
+   * - b3
+     - d91b4d3 with the beat entries, enables from registers
+     - slice placed, tree and global route (trial)
+     - +0.3 placed, -3.3 tree, -83.9 global routes (one output net; next -13.7)
+     - 0 placed, -4 tree, -181 global routes
+     - +2,350.1 global routes
+     - hold +1.9 ps; 17 endpoints short on the global routes, 16 of them ``pbw_data``
+     - 26,749 placed, 29,320 global routes
+     - 52.6% placed, 54.6% global routes
+     - same
