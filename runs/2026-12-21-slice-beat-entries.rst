@@ -98,9 +98,12 @@ Checks
 ------
 
 The slice bench passed with each trial's RTL (14 of 14 runs, 4.0 cycles a packet, latency
-16 cycles), and the four-state simulations passed with b3's. Coverage and mutants of b3's
-RTL are in the run table. Nothing of b3 was routed in detail, so the figures above are the
-flow's estimates on global routes.
+16 cycles), and the four-state simulations passed with b3's. On b3's RTL, ``signoff run
+signoff/ifd_slice.toml --only lock,design,bench,coverage,mutants`` passed: 100% of lines
+and 99.5% of branches, 29 of 30 mutants and 18 of 20 control mutants caught. Its three
+survivors lie in the receive stage's spacing counter and the configuration handler, not in
+the beat store. Nothing of b3 was routed in detail, so the figures above are the flow's
+estimates on global routes.
 
 Next
 ----
