@@ -87,3 +87,11 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The slice's configuration requests only reach the top's broadcast, and a record's bits
+# outside every register and table field never show at the top's ports, so a bench of the
+# slice alone checks each request against the records of the packet
+[[extra_bench]]
+top = "ifd_slice_tb"
+files = ["tb/ifd_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
