@@ -583,3 +583,13 @@ linked in the last column.
      - 26,749 placed, 29,320 global routes
      - 52.6% placed, 54.6% global routes
      - same
+   * - t18
+     - as t16
+     - top detailed route on t18's global routes, 20 passes on 12 threads
+     - \-
+     - \-
+     - \-
+     - markers 24,740, 9,974, 9,800, 4,082, 2,432, 1,658, 1,268, 1,045, 857, 676, 434, 347, 300, 280, 257, 240 after passes 1 to 16
+     - 35,754
+     - 78.6%
+     - `Top routed on the rebuilt slice (run t18) <2026-12-21-top-route-t18.rst>`_

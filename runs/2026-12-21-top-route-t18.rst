@@ -1,0 +1,81 @@
+Top routed on the rebuilt slice (run t18)
+=========================================
+
+Run t18 is the top on the views of the routed slice of run e2, from its floorplan to GDS,
+with the fan-out limit and the grid vias of trial t16. Its global routes read setup
+-42.9 ps in func and hold -27.1 ps (see the record Top fan-out limit and grid vias). This
+record covers its detailed routing, finishing and the first whole ``signoff`` run of the
+top on the current slice. There is no repair after the tree's stage (``grt_repair`` and
+``eco_repair`` are 0 at the top), so the routed figures show what an ECO has to take on.
+
+Detailed routing
+----------------
+
+Detailed routing runs on 12 threads for 20 passes. Its first pass took 61
+minutes and its second 66 (t14: 54 and 63), the next four 12 to 18 minutes each, and the
+later ones 9 to 16 minutes each, while the machine's load fell to about three threads. The markers after each of the first 16 passes were::
+
+  24740 9974 9800 4082 2432 1658 1268 1045 857 676 434 347 300 280 257 240
+
+against 21,737 and 7,538 after the first two passes of t14, which ended at 15 after 20.
+After pass 10, 426 of the 434 markers lay between x 300 and 500 um in the strip. Of the
+286 shorts, 247 were on M3 and 246 were against VDD_AO or VSS, at a few x positions such as
+363.6, 368.4 and 413.3 um; the rest were spacing and end-of-line markers on M1 and M2.
+Shorts against a supply on M3 at a few x positions point
+at the via stacks that join the strip's rails to M7, which leave the crossbar's wires fewer
+tracks in the middle of the strip. That has not been checked against the grid yet.
+
+Sign-off
+--------
+
+The finishing stage, the GDS and the whole ``signoff`` run of the top follow the detailed
+route, and their figures are not in this record yet.
+
+Hold at the slices' receive inputs
+----------------------------------
+
+Every hold miss on t18's global routes lies at a slice's receive input, mostly
+``rx_tdata``, at FF (worst -27.1 ps at ``u_slice3/rx_tdata[110]``, 57 to 133 endpoints a
+slice in slices 0 to 3 and 9 to 13 in slices 4 to 7), although the tree stage had already
+added 8,330 hold buffers. The same bit passes hold inside the slice alone by 10.3 ps
+(sign-off of run e2, at FF, into the skid register). At the top it reads::
+
+  413.9   input external delay (reference register's early arrival)
+   12.3   hold19725/Y (BUFx2_ASAP7_75t_R)
+   11.6   input13198/Y (BUFx2_ASAP7_75t_L)
+  439.0   data arrival time
+  357.6   u_slice3/clk_core (ifd_slice), late
+    8.0   clock uncertainty
+  100.5   library hold time (the slice's view)
+  466.1   data required time
+  -27.1   slack (VIOLATED)
+
+The port budget counts from the mean arrival of the top's own registers, 449.5 ps at FF
+(426.5 to 470.0 ps). The slices' registers, behind their clock pins and the slice's own
+tree, arrive later than that, and the late side of the top's tree to the slice's clock pin
+adds the derate on its 358 ps. In a session with FF alone, as sign-off runs it, the
+reference register's early arrival is 405.5 ps and the same path reads -35.5 ps. The top's
+hold buffers thus make up for the slices' registers being clocked after the top's own,
+which the view's 100.5 ps of hold time carries. The tree stage, which balances against the
+views' latency, reports the slices' registers +9 ps late at SS and +19 ps late at FF. Two ways to take those buffers out of the top's cell
+count are open: align the slices' registers with the top's at FF too, or give the slice a
+negative hold budget on its receive inputs derived from the top's tree, so that the delay
+is added inside the slice, where 293 bits cost far fewer cells than at the top. Neither
+was run.
+
+Scan and isolation
+------------------
+
+``make scan-flush`` and ``make isolation`` ran on the slice's final netlist of run e2 and
+on a netlist of the top written from t18's global-route database (``TOP_DB``), whose cells
+the routed database keeps (detailed routing adds none, the ECO stage repairs nothing at the
+top, and the finishing stage adds only taps and fill). Scan shift passed through the 4
+chains of the slice and the 36 of the top (2,069 shift cycles, the 0011 pattern through
+slices 4 to 7), and caught the planted stuck flop and the crossed chains. The isolation run
+passed: 3,399 of 3,405 output bits and 3,982 of 3,982 top flops stayed known through 493
+cycles with slices 4 to 7 unknown, and after the resume the workload ran at 4.0 cycles a
+packet. The 6 output bits not judged are ``scan_out`` bits that are unknown before the
+supply goes off, and 188 watched bits went unknown after isolation was released without
+being judged, as in the earlier runs. With the clamps forced open, the run failed as it
+must.
+

@@ -23,16 +23,25 @@ logic runs along the north edge.
 ## Status
 
 The design is not signed off. The RTL is frozen at d91b4d3: later RTL changes need a
-reason from a report, a review or a failing test. The build of the earlier runs was lost
-with the machine it stood on, so the slice was built again from the frozen RTL to GDS
-(runs s15 to e2) and taken through a whole `signoff` run, which ends `SIGNOFF OPEN`: 24
-checks pass, and setup slack, clock-pin slew and signal slew are open, each smaller than
-in run e1. The top has not been routed since run t14, whose routes read setup -422.8 ps by
-the flow's extraction. With a fan-out limit for the top's repair, the top on the rebuilt
-slice's views (run t18) reads -42.9 ps of setup on the global routes, against -104.7 ps in
-t14, and has not been routed further.
-`make signoff` has not been run. Every open item stands in `signoff/pending` with its
-figure.
+reason from a report, a review or a failing test. The slice was built from the frozen RTL
+to GDS (runs s15 to e2) and taken through a whole `signoff` run, which ends `SIGNOFF OPEN`:
+24 checks pass, and setup slack, clock-pin slew and signal slew are open. The top on that
+slice's views (run t18) reads setup -42.9 ps and hold -27.1 ps on its global routes, with
+no repair after its tree stage. Its detailed routing held 240 markers after 16 of its 20
+passes, mostly in the middle of the strip. Its finishing stage, GDS and first whole
+`signoff` run on the current slice follow the routing, and the hold misses at the slices'
+receive inputs are traced in the run record Top routed on the rebuilt slice.
+
+The slice's setup miss runs from `pbw_ready` into the beat store's head register. A beat
+store whose two entries never move takes `pbw_ready` off the 293 data bits (trials b1 to
+b3, kept as a patch in `runs/`): on the global routes it reads TNS -181 ps against
+-1,259 ps, with the worst paths moved to the `pbw_data` outputs. It is the reason for the
+next RTL change, after which the slice and the top are built again. The slice's hand-off
+views of run e2 (LEF, Liberty a corner, SDC of each mode, netlist, SPEF, GDS) are in
+`build/ifd_slice/views`; the SDC and the copies were made by the commands of `make views`
+run one by one, since the target would have rebuilt the slice from synthesis (its stamps
+predate an edit of the slice's setup that only its global-route stage reads). `make signoff`
+has not been run. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,16 +60,16 @@ figure.
 | Top own instances | about 13,500, at most 27,000 | 25,979 placed, 33,422 after the tree (runs t13, t13c); 26,356 placed, 35,754 after the tree (run t18) (open) | runs t13, t13c, t18 |
 | SLVT share, slice / top | at most 32% | 14.9% / 9.6% | `make measure` on runs e2 and t13n |
 | Clock latency and skew at SS, slice / top | reported | 186 to 295 ps, skew 82 ps / 585 to 748 ps on the global routes, skew 86 ps | `make measure` on runs e2 and t14 |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 28 of 30 and 19 of 20 | `.ci/run` at 4ab095c |
-| Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 4ab095c |
-| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass | `make scan-flush` on the netlists of e1 and t13n |
-| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e1 and t14 |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench) | `.ci/run` at b9465cc |
+| Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at b9465cc |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` on the netlists of e2 and t18 (the top's written from its global-route database) |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e2 and t18 (the top's written from its global-route database) |
 | Top global routing overflow | none | 0 after 11 extra passes (22 min); 0 after 16 extra passes (35 min) | runs t14, t18 |
-| Top detailed routing | no marker | 15 markers after 20 passes (4 h 9 min on 12 threads): 7 spacing, 5 shorts, 3 to recheck, on M1 to M3 in the strip's middle (open) | run t14 |
+| Top detailed routing | no marker | 15 markers after 20 passes (4 h 9 min on 12 threads) on M1 to M3 in the strip's middle (run t14); 240 after 16 of 20 passes, 426 of 434 after pass 10 between x 300 and 500 um in the strip (run t18) (open) | runs t14, t18 |
 | Top IR drop, DRC, LVS, flat timing | as specified | not run | |
 
 The run table in `runs/` lists every run that decided something, each with its record.
-Figures of the top rest on the final slice's views (run e1) and on the flow's own
+Figures of the top rest on the final slice's views (run e2) and on the flow's own
 parasitics, so they are estimates. The IR maps of the slice's rails are
 `runs/slice_ir_vdd.png` and `runs/slice_ir_vss.png` (`make ir-map`, white for no drop,
 dark red for the worst).
@@ -91,9 +100,9 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (19 min 52 s on 15 cores from a clean checkout at b71d2f4,
-with the top's global route beside it for its first ten minutes; 14 min 41 s at b35f4cc on
-the machine before). It runs `signoff` for lock,
+The test command is `.ci/run` (15 min 16 s on 15 cores from a clean checkout at b9465cc,
+beside the last passes of the top's detailed route; 19 min 52 s at b71d2f4 beside a global
+route). It runs `signoff` for lock,
 design, bench, coverage and mutants at both levels, side by side, the four-state
 simulations, the slice from RTL through placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches
