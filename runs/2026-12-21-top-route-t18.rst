@@ -11,19 +11,28 @@ top on the current slice. There is no repair after the tree's stage (``grt_repai
 Detailed routing
 ----------------
 
-Detailed routing runs on 12 threads for 20 passes. Its first pass took 61
-minutes and its second 66 (t14: 54 and 63), the next four 12 to 18 minutes each, and the
-later ones 9 to 16 minutes each, while the machine's load fell to about three threads. The markers after each of the first 16 passes were::
+Detailed routing ran on 12 threads for 20 passes in 6 hours 21 minutes (peak 27.2 GB).
+The first pass took 61 minutes and the second 66 (t14: 54 and 63), the next four 12 to 18
+minutes each, and the later ones 9 to 16 minutes each, while the machine's load fell to
+about three threads. The markers after each pass were::
 
-  24740 9974 9800 4082 2432 1658 1268 1045 857 676 434 347 300 280 257 240
+  24740 9974 9800 4082 2432 1658 1268 1045 857 676 434 347 300 280 257 240 220 362 226 221
 
-against 21,737 and 7,538 after the first two passes of t14, which ended at 15 after 20.
-After pass 10, 426 of the 434 markers lay between x 300 and 500 um in the strip. Of the
-286 shorts, 247 were on M3 and 246 were against VDD_AO or VSS, at a few x positions such as
-363.6, 368.4 and 413.3 um; the rest were spacing and end-of-line markers on M1 and M2.
-Shorts against a supply on M3 at a few x positions point
-at the via stacks that join the strip's rails to M7, which leave the crossbar's wires fewer
-tracks in the middle of the strip. That has not been checked against the grid yet.
+and 196 were left, against 15 in t14::
+
+  Viol/Layer          M1     M3
+  Metal Spacing       37     10
+  Short                0    149
+
+Every one of the 149 shorts is an M3 wire against VDD_AO (82) or VSS (67), and 193 of the
+196 markers lie in the strip between x 300 and 500 um, over slices 3 and 4 where the
+crossbar's logic gathers. The shorts stand at x positions about 1.1 um east of the M7
+straps (363.6, 368.5, 373.5 and so on, on the straps' 5 um spacing), at y 190 to 202 um.
+The top's grid joins the strip's M2 rails to the M7 straps through via stacks
+(``add_pdn_connect -layers {M2 M7} -cut_pitch 0.08``), and those stacks take M3 to M6 at
+every strap crossing, so in the crowded middle of the strip the router found no M3 track
+past them. That reading has not been checked against the stacks' shapes yet. The routes
+hold 1,021,241 um of wire (472,217 um on M6) and 501,439 vias.
 
 Sign-off
 --------

@@ -589,7 +589,7 @@ linked in the last column.
      - \-
      - \-
      - \-
-     - markers 24,740, 9,974, 9,800, 4,082, 2,432, 1,658, 1,268, 1,045, 857, 676, 434, 347, 300, 280, 257, 240 after passes 1 to 16
+     - 196 markers after 20 passes in 6 h 21 min (149 M3 shorts against a supply, 47 spacing), 193 of them in the strip between x 300 and 500 um
      - 35,754
      - 78.6%
      - `Top routed on the rebuilt slice (run t18) <2026-12-21-top-route-t18.rst>`_

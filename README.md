@@ -27,10 +27,10 @@ reason from a report, a review or a failing test. The slice was built from the f
 to GDS (runs s15 to e2) and taken through a whole `signoff` run, which ends `SIGNOFF OPEN`:
 24 checks pass, and setup slack, clock-pin slew and signal slew are open. The top on that
 slice's views (run t18) reads setup -42.9 ps and hold -27.1 ps on its global routes, with
-no repair after its tree stage. Its detailed routing held 240 markers after 16 of its 20
-passes, mostly in the middle of the strip. Its finishing stage, GDS and first whole
-`signoff` run on the current slice follow the routing, and the hold misses at the slices'
-receive inputs are traced in the run record Top routed on the rebuilt slice.
+no repair after its tree stage. Its detailed routing left 196 markers after 20 passes,
+nearly all M3 shorts against a supply beside the via stacks of the strip's grid in the
+middle of the strip. The hold misses at the slices' receive inputs are traced in the run
+record Top routed on the rebuilt slice.
 
 The slice's setup miss runs from `pbw_ready` into the beat store's head register. A beat
 store whose two entries never move takes `pbw_ready` off the 293 data bits (trials b1 to
@@ -65,7 +65,7 @@ has not been run. Every open item stands in `signoff/pending` with its figure.
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` on the netlists of e2 and t18 (the top's written from its global-route database) |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e2 and t18 (the top's written from its global-route database) |
 | Top global routing overflow | none | 0 after 11 extra passes (22 min); 0 after 16 extra passes (35 min) | runs t14, t18 |
-| Top detailed routing | no marker | 15 markers after 20 passes (4 h 9 min on 12 threads) on M1 to M3 in the strip's middle (run t14); 240 after 16 of 20 passes, 426 of 434 after pass 10 between x 300 and 500 um in the strip (run t18) (open) | runs t14, t18 |
+| Top detailed routing | no marker | 15 markers after 20 passes (4 h 9 min on 12 threads) on M1 to M3 in the strip's middle (run t14); 196 after 20 passes (6 h 21 min on 12 threads), 149 of them M3 shorts against a supply beside the M7 straps' via stacks, 193 in the strip between x 300 and 500 um (run t18) (open) | runs t14, t18 |
 | Top IR drop, DRC, LVS, flat timing | as specified | not run | |
 
 The run table in `runs/` lists every run that decided something, each with its record.
