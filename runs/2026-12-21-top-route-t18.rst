@@ -37,8 +37,15 @@ hold 1,021,241 um of wire (472,217 um on M6) and 501,439 vias.
 Sign-off
 --------
 
-The finishing stage, the GDS and the whole ``signoff`` run of the top follow the detailed
-route, and their figures are not in this record yet.
+The ECO stage repairs nothing at the top and only extracts the routes (3 minutes). On them
+the flow reads func setup -219.8 ps at SS (TNS -29,178 ps) and hold -52.3 ps, against
+-42.9 ps and -27.1 ps on the global routes: like t14 (-422.8 ps), the top loses most of its
+setup between global and detailed routes when nothing is repaired on the extracted routes.
+The finishing stage took 9 minutes and the merged GDS 40 seconds. The layout picture is
+``runs/top_route.png``, with M6 and M7 shown.
+
+The whole ``signoff`` run did not fit in the session after the 6 hours of detailed routing,
+so ``signoff`` ran every check but drc (``--only``, in a folder of its own, 13 threads).
 
 Hold at the slices' receive inputs
 ----------------------------------

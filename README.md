@@ -14,8 +14,7 @@ eight times with six SRAMs each, and `ifd_top`.
 
 The routed slice of run e2 (90 x 180 um): the fragment SRAMs at the bottom of the two
 columns, the binding SRAMs above them, the logic between the columns. Below, the routed top
-of run t14 (812 x 214 um, a database since lost with its machine), with its M6 wires in
-blue and M7 in pink: the neighbour bus crosses the eight slices on M6, and the strip of top
+of run t18 (812 x 214 um), with its M6 wires in blue and M7 in pink: the neighbour bus crosses the eight slices on M6, and the strip of top
 logic runs along the north edge.
 
 ![Routed ifd_top](runs/top_route.png)
