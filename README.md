@@ -54,8 +54,8 @@ has not been run. Every open item stands in `signoff/pending` with its figure.
 | Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.157% on VDD, 0.155% on VSS, 54.2 mW | `signoff` on the slice, run e2 |
 | Slice placed instances | about 26,000 | 26,207 placed, 29,053 routed | runs s15, e2 |
 | Slice utilization | 53% | 51.7% placed, 53.7% routed (open) | runs s15, e2 |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -104.7 / -104.7 / +1,357.8 ps on the global routes, -422.8 ps func on the detailed routes, flow's extraction (run t14); -42.9 / -30.2 / +684.0 ps on the global routes (run t18) (open) | runs t14, t18 |
-| Top hold slack, worst of SS and FF | at least 0 | -19.2 ps func and -18.3 ps shift on the global routes, -41.8 ps func on the detailed routes (run t14); -27.1 ps func and -29.2 ps shift on the global routes (run t18) (open) | runs t14, t18 |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -42.9 / -30.2 / +684.0 ps on the global routes, -219.8 ps func on the detailed routes by the flow's extraction, no repair after the tree (run t18); -422.8 ps func routed in run t14 (open) | runs t14, t18 |
+| Top hold slack, worst of SS and FF | at least 0 | -27.1 ps func and -29.2 ps shift on the global routes, -52.3 ps func on the detailed routes (run t18); -41.8 ps routed in run t14 (open) | runs t14, t18 |
 | Top own instances | about 13,500, at most 27,000 | 25,979 placed, 33,422 after the tree (runs t13, t13c); 26,356 placed, 35,754 after the tree (run t18) (open) | runs t13, t13c, t18 |
 | SLVT share, slice / top | at most 32% | 14.9% / 9.6% | `make measure` on runs e2 and t13n |
 | Clock latency and skew at SS, slice / top | reported | 186 to 295 ps, skew 82 ps / 585 to 748 ps on the global routes, skew 86 ps | `make measure` on runs e2 and t14 |
