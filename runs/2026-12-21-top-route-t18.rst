@@ -46,6 +46,33 @@ The finishing stage took 9 minutes and the merged GDS 40 seconds. The layout pic
 
 The whole ``signoff`` run did not fit in the session after the 6 hours of detailed routing,
 so ``signoff`` ran every check but drc (``--only``, in a folder of its own, 13 threads).
+The checks that had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, crossings,
+       mutants, grid, macros, power, placement, parasitics, corners
+     - pass (gatesim 22 of 22 runs, mutants 29 of 30 and 19 of 20)
+   * - lvs
+     - fail: one short of VDD_AO to VSS through two signal nets, where the router's M3
+       shorts stand
+   * - electrical
+     - fail: 2,878 pins over 320 ps of slew at SS (1,021 at FF), worst 1.07 ns at
+       ``place10789/A``, and one output at 29.6 fF against 23.0 fF
+   * - slack
+     - open: setup -219.8 ps at SS in func (529 of 11,104 endpoints, from
+       ``u_cfg_bcast.granted[7]`` to ``u_cfg_bcast.held[28]``) and -216.3 ps in swoff;
+       output setup -61.3 ps (``eng0_desc[49]``); hold -47.8 ps at FF on 1,125 endpoints,
+       all at the slices' receive inputs such as ``u_slice2/rx_tdata[110]``
+
+The top's repair on the global routes (``grt_repair``) and on the extracted routes
+(``eco_repair``) are both off, so nothing fixed the slew of nets that the router detoured,
+and the slew misses, the setup loss and the hold at the receive inputs are all for that
+repair, or for an ECO on this database, to take on. The drc check, flat timing and the IR
+maps of the top were not run.
 
 Hold at the slices' receive inputs
 ----------------------------------

@@ -28,7 +28,10 @@ to GDS (runs s15 to e2) and taken through a whole `signoff` run, which ends `SIG
 slice's views (run t18) reads setup -42.9 ps and hold -27.1 ps on its global routes, with
 no repair after its tree stage. Its detailed routing left 196 markers after 20 passes,
 nearly all M3 shorts against a supply beside the via stacks of the strip's grid in the
-middle of the strip. The hold misses at the slices' receive inputs are traced in the run
+middle of the strip. It was finished to GDS, and `signoff` ran on it without its drc check,
+which did not fit in the time left: 17 checks pass, lvs and electrical fail, and slack is
+open at -219.8 ps setup and -47.8 ps hold, since the top is not repaired after its tree
+stage. The hold misses at the slices' receive inputs are traced in the run
 record Top routed on the rebuilt slice.
 
 The slice's setup miss runs from `pbw_ready` into the beat store's head register. A beat
@@ -65,7 +68,7 @@ has not been run. Every open item stands in `signoff/pending` with its figure.
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e2 and t18 (the top's written from its global-route database) |
 | Top global routing overflow | none | 0 after 11 extra passes (22 min); 0 after 16 extra passes (35 min) | runs t14, t18 |
 | Top detailed routing | no marker | 15 markers after 20 passes (4 h 9 min on 12 threads) on M1 to M3 in the strip's middle (run t14); 196 after 20 passes (6 h 21 min on 12 threads), 149 of them M3 shorts against a supply beside the M7 straps' via stacks, 193 in the strip between x 300 and 500 um (run t18) (open) | runs t14, t18 |
-| Top IR drop, DRC, LVS, flat timing | as specified | not run | |
+| Top IR drop, DRC, LVS, flat timing | as specified | LVS fails on one short of VDD_AO to VSS through two signal nets; slew over 320 ps on 2,878 pins at SS; IR drop, DRC and flat timing not run (open) | `signoff` without drc on run t18 |
 
 The run table in `runs/` lists every run that decided something, each with its record.
 Figures of the top rest on the final slice's views (run e2) and on the flow's own
