@@ -29,7 +29,7 @@ slice's views (run t18) reads setup -42.9 ps and hold -27.1 ps on its global rou
 no repair after its tree stage. Its detailed routing left 196 markers after 20 passes,
 nearly all M3 shorts against a supply beside the via stacks of the strip's grid in the
 middle of the strip. It was finished to GDS, and `signoff` ran on it without its drc check,
-which did not fit in the time left: 17 checks pass, lvs and electrical fail, and slack is
+which did not fit in the time left. Of the checks that had ended, 17 pass, lvs and electrical fail, and slack is
 open at -219.8 ps setup and -47.8 ps hold, since the top is not repaired after its tree
 stage. The hold misses at the slices' receive inputs are traced in the run
 record Top routed on the rebuilt slice.
