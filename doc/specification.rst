@@ -132,8 +132,9 @@ descriptor queue has room for it and for every packet still in the pipeline.
      - Collects the first ``HEADER_BYTES`` bytes into the window and hands it over, held
        stable for four cycles.
    * - ``ifd_buf_writer``
-     - The two-entry beat store, whose head register drives the packet buffer port and
-       feeds the window.
+     - The two-entry beat store. Beats are written in turn into two entries that never
+       move, and the entry at the read pointer drives the packet buffer port and feeds
+       the window.
    * - ``ifd_outer_parser``
      - Ethernet with up to two VLAN tags, outer IPv4 or IPv6, then GTP-U, VXLAN or GRE.
        Gives the tunnel key, the inner offset, the fragment fields and any exception.
@@ -343,7 +344,7 @@ M5's resistance, because its trunks take the upper layers. The RTL gates the clo
 window slots, the descriptor queue, the fragment tracker's packet state and the
 configuration handler), and synthesis adds a gate for any other enable of eight or more
 registers on the port's clock. Registers that load on nearly every beat stay ungated: the
-indirection entries, and the head and skid registers, whose enable arrives late.
+indirection entries and the two beat entries, which load on every cycle that they are free.
 
 Before the tree is built, every gate with more than eight registers is copied, so that each
 copy (an x5 gate) drives up to eight nearby registers directly and no gate has a tree of its
@@ -416,6 +417,14 @@ between a slice and the strip registers get half the period each way.
    * - every port in shift
      - 1,000
      - as at the top
+
+Minimum delays are 0 at every port but the receive inputs, whose minimum is -50 ps in both
+modes. The top launches them from the mean arrival of its own registers, while the slices'
+registers arrive up to 19 ps later at FF and the late derate on the top's 358 ps to a
+slice's clock pin adds about 18 ps more, so at the top the data reaches a slice about 45 ps
+early against the slice's own mean arrival. With a minimum of 0 the top had to add that
+delay in its south margin, with 8,330 hold buffers for 2,328 receive bits (run t18). The
+slice now adds it behind its own pins, and its timing views carry the shorter hold time.
 
 Slice size
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 // Beat store between the receive port and the packet buffer. Each beat taken
-// at the port is held once, in the head register or, while the head waits, in
-// the skid register behind it. The head drives pbw_* and is offered to the
-// header window at the same time, and it leaves once both have taken it.
+// at the port is written once into one of two entries, which are read in turn.
+// The entry at the read pointer is the head: it drives pbw_* and is offered to
+// the header window at the same time, and it leaves once both have taken it.
 module ifd_buf_writer
   import ifd_pkg::*;
 (
@@ -50,13 +50,21 @@ module ifd_buf_writer
   } entry_t;
 
   entry_t port_entry;
-  entry_t skid;
+  entry_t [1:0] entry;
   entry_t head;
-  logic   skid_valid;
+  logic   write_pointer;
+  logic   full;
   logic   head_valid;
   logic   buffer_pending;
   logic   leave;
   logic   head_load;
+
+  // Copies of the read pointer, each selecting a slice of the head bits. They
+  // are kept apart in synthesis so that each drives a short local net.
+  localparam int SELECT_COPIES = 8;
+  localparam int ENTRY_BITS = $bits(entry_t);
+  localparam int COPY_BITS = (ENTRY_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
+  (* keep *) logic [SELECT_COPIES-1:0] read_pointer;
 
   // The class stored with a first beat is the previous packet's and is not
   // used. A first beat takes its class from the receive stage's packet
@@ -71,6 +79,13 @@ module ifd_buf_writer
   assign port_entry.cfg = packet_cfg;
   assign port_entry.buffered = packet_buffered;
 
+  // Head selection
+  always_comb begin
+    for (int bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin
+      head[bit_index] = read_pointer[bit_index / COPY_BITS] ? entry[1][bit_index] : entry[0][bit_index];
+    end
+  end
+
   assign beat_cfg = head.first ? packet_cfg : head.cfg;
   assign beat_buffered = head.first ? packet_buffered : head.buffered;
   assign pbw_valid = buffer_pending && beat_buffered;
@@ -78,41 +93,40 @@ module ifd_buf_writer
   // The head is done when the buffer and the window have each taken it
   assign head_valid = buffer_pending || beat_valid;
   assign leave = head_valid && (!pbw_valid || pbw_ready) && (!beat_valid || beat_accept);
-  assign head_load = (!head_valid || leave) && (skid_valid || take);
+  assign head_load = (!head_valid || leave) && (full || take);
 
-  // rx_tready only rises with a free skid, so a beat is never taken while
-  // the skid is full
-  assign room_next = leave || !(skid_valid || (take && head_valid));
+  // rx_tready only rises with a free entry, so a beat is never taken while
+  // both entries are full
+  assign room_next = leave || !(full || (take && head_valid));
 
-  // Skid and head registers. Both load on nearly every beat at line rate, so
-  // they are plain enable flops, and synthesis leaves them ungated. A clock
-  // gate here is clocked early by the tree and leaves too little time for
-  // head_load, which depends on pbw_ready.
-  always_ff @(posedge clk_core) begin
-    if (take) begin
-      skid <= port_entry;
-    end
-  end
-
-  // The head also loads in reset, so that pbw_data is known before the first
-  // beat
-  always_ff @(posedge clk_core) begin
-    if (head_load || !rst_n) begin
-      head <= skid_valid ? skid : port_entry;
-    end
-    if (!rst_n) begin
-      head.last <= 1'b0;
-      head.err <= 1'b0;
+  // Entries. The entry at the write pointer loads the port on every cycle in
+  // which it is free, and a beat stays there once take moves the pointer on.
+  // Its enable thus comes from registers alone, and neither rx_tvalid nor
+  // pbw_ready reaches the 293 data bits. While the slice is in reset, entry 0
+  // loads too, so pbw_data is known before the first beat.
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    always_ff @(posedge clk_core) begin
+      if (write_pointer == index && !full) begin
+        entry[index] <= port_entry;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      skid_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= '0;
+      full <= 1'b0;
       buffer_pending <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      skid_valid <= !leave && (skid_valid || (take && head_valid));
+      if (take) begin
+        write_pointer <= !write_pointer;
+      end
+      if (leave) begin
+        read_pointer <= ~read_pointer;
+      end
+      full <= !leave && (full || (take && head_valid));
       if (head_load) begin
         buffer_pending <= 1'b1;
         beat_valid <= 1'b1;
@@ -137,10 +151,12 @@ module ifd_buf_writer
   assign beat_err = head.err;
   assign beat_first = head.first;
 
-  assign busy = head_valid || skid_valid;
+  assign busy = head_valid || full;
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !take || !skid_valid);
-  assert property (@(posedge clk_core) disable iff (!rst_n) !skid_valid || head_valid);
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(take && port_first) || !(head_valid && head.first || skid_valid && skid.first));
+  assert property (@(posedge clk_core) disable iff (!rst_n) !take || !full);
+  assert property (@(posedge clk_core) disable iff (!rst_n) !full || head_valid);
+  assert property (@(posedge clk_core) disable iff (!rst_n) read_pointer == {SELECT_COPIES{read_pointer[0]}});
+  assert property (@(posedge clk_core) disable iff (!rst_n) head_valid || read_pointer[0] == write_pointer);
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(take && port_first) || !(head_valid && head.first || full && entry[!read_pointer[0]].first));
 
 endmodule

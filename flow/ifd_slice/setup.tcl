@@ -15,8 +15,8 @@ set scan_cell SDFHx1
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 8
 
-# Registers that load on nearly every beat, whose enable also arrives late, stay ungated
-set clock_gate_exclude {u_buf.head u_buf.skid}
+# Registers that load on nearly every cycle stay ungated
+set clock_gate_exclude {u_buf.entry}
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
