@@ -418,14 +418,6 @@ between a slice and the strip registers get half the period each way.
      - 1,000
      - as at the top
 
-Minimum delays are 0 at every port but the receive inputs, whose minimum is -50 ps in both
-modes. The top launches them from the mean arrival of its own registers, while the slices'
-registers arrive up to 19 ps later at FF and the late derate on the top's 358 ps to a
-slice's clock pin adds about 18 ps more, so at the top the data reaches a slice about 45 ps
-early against the slice's own mean arrival. With a minimum of 0 the top had to add that
-delay in its south margin, with 8,330 hold buffers for 2,328 receive bits (run t18). The
-slice now adds it behind its own pins, and its timing views carry the shorter hold time.
-
 Slice size
 ~~~~~~~~~~
 

@@ -36,7 +36,7 @@ reason = "flops are swapped for scan flops and stitched into four chains after p
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [-0.050, 0.420]
+input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.440]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

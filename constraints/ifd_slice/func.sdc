@@ -16,12 +16,7 @@ set outside [at_mean_arrival clk_core]
 # Receive stream, through the top's wiring and guard
 set rx_in [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser rx_tvalid}]
 set_input_delay {*}$outside -max 420 $rx_in
-
-# At the top these inputs are launched from the top's mean arrival, which at FF is about
-# 45 ps ahead of the slice's registers once the top's tree takes its derate. The hold delay
-# is added here, not in the top's south margin, so the budget lets the data arrive 50 ps
-# early.
-set_input_delay {*}$outside -min -50 $rx_in
+set_input_delay {*}$outside -min 0 $rx_in
 set_output_delay {*}$outside -max 440 [get_ports rx_tready]
 set_output_delay {*}$outside -min 0 [get_ports rx_tready]
 
