@@ -288,14 +288,17 @@ Floorplan
      - 90 x 180 um (1:2), slice n at x = 12 + 100 n um and y = 6 um, so the channels
        between slices are 10 um wide (see Slice size below)
    * - South margin
-     - 6 um, for the receive port buffers and the ``rx_tready`` clamps
+     - 6 um, for the receive port buffers and the ``rx_tready`` clamps; the buffer-write
+       outputs and ``rx_tready`` have no port buffer, since a slice's own output buffer or
+       a clamp drives each of them over a few um
    * - Strip
      - the top 28 um (26.7 um of rows), always on, holding the crossbar, the broadcast and
        the buffer-write clamps
    * - Pins
      - receive streams under their slice, buffer writes over their slice, engine links
        over the middle half of the north edge (x = 206 to 606 um), the neighbour bus in on
-       the west and out on the east, power control, clock, reset and scan on the west
+       the west and out on the east along the lower 130 um of the slices' height, power
+       control, clock, reset and scan on the west
 
 Inside a slice, the six SRAMs stand in two columns along the west and east edges with their
 pins facing the logic between them. The west column is mirrored. The fragment SRAMs are
@@ -310,15 +313,42 @@ ground. ``VDD_AO`` and ``VSS`` bumps cover the west half and the strip row, and 
 ``VSS`` bumps the rest of the east half. Every top cell, including those in the east half,
 is on ``VDD_AO``. The grid's V6 and V7 cuts stand on an 80 nm pitch, because the grid
 generator spaces cuts by the technology LEF's 34 nm, while the kit's DRC deck asks for 45 nm
-between V6 or V7 cuts.
+between V6 or V7 cuts. The rails of the strip and the channels reach the M7 straps through
+stacks of one cut a layer, whose M3 to M6 pads sit on routing tracks. Stacks as wide as the
+strap put a 0.5 um M3 pad on every rail under every strap, which closed three or four M3
+tracks over the strip's whole height at each strap, and the router left 149 M3 shorts
+against them in the middle of the strip (run t18).
+
+The top's cells in the east half are on ``VDD_AO``, but the bumps there are ``VDD_SW`` and
+``VSS``. The bus stage between slices 5 and 6 and its leg drivers draw about 4 mW, and in run
+t18 they were fed from the strip through the channel's single M7 strap, which left 393 mV of
+drop. M8 and M9 therefore stay on ``VDD_AO`` in a column over each east channel and the east
+margin, reaching 8 um over the slices on either side, and M8 stays on ``VDD_AO`` in the south
+margin, which joins the columns to the west half. The grid analysis needs each supply in
+one piece, so every other supply strap on M8 crosses the columns on ``VDD_SW`` and the straps
+between them become ``VDD_AO`` pieces over the columns. A probe with a uniform activity of
+0.25 on the placed top read 69% of drop on ``VDD_AO`` without the columns, 4.7% with columns
+reaching 4 um and 3.8% with 8 um (trials t19, t20 and t21a), so the columns alone do not
+bring the east half within the top's 2.0%.
+
+The slices' halo is 1.2 um high, so the south margin's last row ends 0.15 um below it. With
+1.08 um the top rail of that row lay on the halo's edge and had no via stack, and its cells
+saw 124 mV of drop on ``VSS`` (run t18).
 
 The neighbour bus stages sit in the channels between slices 2 and 3 and between slices 5
 and 6, where the top owns every layer, so the bus drops from M6 to its flops without taking
 M7 over a slice. The legs are about 306, 300 and 206 um. Each leg is one M6 wire driven by
-a BUFx12f beside its source, with no repeater on the way. A leg of 306 um has about 200 ps
-of wire RC at SS, well inside its cycle or port budget. Left to repair, the legs took
-about 1,350 repeaters (run t10), and M6 overflowed where their wires came down to those in
-the channels between slices 3 and 5.
+a BUFx12f beside its source. A straight leg of 306 um has about 200 ps of wire RC at SS,
+well inside its cycle or port budget. Left to repair, the legs took about 1,350 repeaters
+(run t10), and M6 overflowed where their wires came down to those in the channels between
+slices 3 and 5.
+
+The bus keeps to the lower 130 um of the slices' height, its pins on the west and east
+edges and its stages in their channels alike. The upper 50 um of M6 over the slices also
+carries wires that leave the crowded strip. In run t18 the bus was spread over the whole
+height, and the router sent 101 of the 512 middle legs, nearly all of those above 140 um,
+up a channel and through the strip on M2 to M5. Those legs were about 380 um long and
+reached 1.07 ns of slew at their ends.
 
 Each engine link's 66 pins are grouped, engine 0 westmost, over the middle half of the north
 edge.

@@ -58,7 +58,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # diverged with it (GPL-0323), because it shut out the other cells that belong there.
 source $::env(BLOCK_DIR)/regions.tcl
 foreach {pair patterns} $channel_regions {
-  add_region channel_[join $pair _] [channel_box {*}$pair] $patterns
+  lassign [channel_box {*}$pair] x1 y1 x2 y2
+  add_region channel_[join $pair _] [list $x1 $y1 $x2 [expr {$y1 + round($bus_height * $dbu)}]] $patterns
 }
 foreach {name box units} [list west_control $west_box $west_units centre_control $centre_box $centre_units] {
   add_region $name [lmap value $box {expr {round($value * $dbu)}}] $units
@@ -94,11 +95,12 @@ set engine_span 400
 set centre [expr {[lindex $die_area 2] / 2.0}]
 incr placed [place_edge_pins eng* north [expr {$centre - $engine_span / 2}] [expr {$centre + $engine_span / 2}] M7]
 
-# Neighbour bus on M6 along the slices' height. Clock, reset, scan and power control
-# on M4, from the height of the slices' own clock pins up to the strip.
+# Neighbour bus on M6 along the lower part of the slices' height. Clock, reset, scan and
+# power control on M4, from the height of the slices' own clock pins up to the strip.
 set slice_bottom [microns [[[dict get $slices 0] getBBox] yMin]]
-incr placed [place_edge_pins nb_in* west $slice_bottom [microns $slice_top] M6]
-incr placed [place_edge_pins nb_out* east $slice_bottom [microns $slice_top] M6]
+set bus_top [expr {$slice_bottom + $bus_height}]
+incr placed [place_edge_pins nb_in* west $slice_bottom $bus_top M6]
+incr placed [place_edge_pins nb_out* east $slice_bottom $bus_top M6]
 set clock_pin [[dict get $slices 0] findITerm clk_core]
 set control_bottom [microns [[$clock_pin getBBox] yMin]]
 incr placed [place_edge_pins {pc_* clk_core rst_n scan_*} west $control_bottom [microns [$core yMax]] M4]

@@ -68,6 +68,36 @@ save_stage 3_1_global
 
 buffer_ports
 
+# A buffer-write output and rx_tready are driven by a slice's own output buffer, or by a
+# clamp that repair can size, over a few um to the edge. Their port buffers are taken out
+# again, 2,336 cells of the top's count that would serve nothing.
+proc unbuffer_outputs {patterns} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![matches_any [$bterm getName] $patterns]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match output* [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set source [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$source getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $source
+    incr removed
+  }
+  utl::info FLW 66 "$removed port buffers taken out of [join $patterns {, }]"
+  return $removed
+}
+unbuffer_outputs {pbw* rx*_tready}
+
 # Each leg of the neighbour bus is one M6 wire from a strong buffer beside its source, and
 # repair leaves it alone. Repair had put repeaters in every channel on the way, and the
 # wires that came down from M6 to them overflowed M6 over slice 3 at global route. The

@@ -35,9 +35,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10 -offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 4 -offset 0.94
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 4 -offset 0.92
 # pdngen spaces via cuts by the technology LEF's 34 nm, and the DRC deck wants 45 nm on V6
-# and V7, so the arrays that hold those cuts get a pitch of their own
+# and V7, so the arrays that hold those cuts get a pitch of their own.
+# The rails reach M7 through one cut a layer, with the M3 to M6 pads on routing tracks. A
+# full array under the 0.544 um strap put a 0.5 um M3 pad on every rail, which closed three
+# or four M3 tracks over the whole strip at each strap, and the router left 149 M3 shorts
+# there.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08 -max_columns 1 -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -grid_over_boundary \
@@ -47,18 +51,104 @@ add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# Middle of the gap between two straps of a layer nearest a position, along x for a
+# vertical layer and along y for a horizontal one
+proc strap_gap {layer target} {
+  global block
+  set spans {}
+  foreach name {VDD_AO VSS} {
+    foreach shape [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[[$shape getTechLayer] getDirection] eq "VERTICAL"} {
+        lappend spans [list [$shape xMin] [$shape xMax]]
+      } else {
+        lappend spans [list [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+  set best ""
+  set reach 0
+  foreach span [lsort -integer -index 0 -unique $spans] {
+    lassign $span low high
+    if {$low > $reach && $reach > 0} {
+      set middle [expr {($reach + $low) / 2}]
+      if {$best eq "" || abs($middle - $target) < abs($best - $target)} {
+        set best $middle
+      }
+    }
+    set reach [expr {max($reach, $high)}]
+  }
+  return $best
+}
+
 # Switched areas for each layer: the switched slices for M5 to M7, and for M8 and M9 the
-# east half up to the middle of the gap between the slices and the strip rows
+# east half from above the south margin up to the gap between the slices and the strip
+# rows. The top's cells in the east half are on VDD_AO but have no VDD_AO bump nearby, so
+# M8 and M9 stay on VDD_AO in a column over each east channel and the east margin, and M8
+# in the south margin. Fed from the strip alone through one M7 strap, the bus stage in the
+# channel between slices 5 and 6 saw 393 mV of drop (run t18).
 set east_of [expr {([[[dict get $slices 3] getBBox] xMax] + [[[dict get $slices 4] getBBox] xMin]) / 2}]
-set south_of [expr {$slice_top + $halo_y / 2}]
+set south_of [strap_gap M8 [expr {$slice_top + $halo_y / 2}]]
+set north_of [strap_gap M8 $slice_y]
 set slice_boxes {}
 foreach index $switched_slices {
   set box [[dict get $slices $index] getBBox]
   lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set die [$block getDieArea]
-set east_box [list $east_of [$die yMin] [$die xMax] $south_of]
-set switched_areas [dict create M5 $slice_boxes M6 $slice_boxes M7 $slice_boxes M8 [list $east_box] M9 [list $east_box]]
+set column_reach [expr {round($always_on_column_reach * $dbu)}]
+set always_on_columns {}
+foreach index [lrange $switched_slices 0 end-1] {
+  lappend always_on_columns [list [expr {[[[dict get $slices $index] getBBox] xMax] - $column_reach}] \
+    [expr {[[[dict get $slices [expr {$index + 1}]] getBBox] xMin] + $column_reach}]]
+}
+lappend always_on_columns [list [expr {[[[dict get $slices [lindex $switched_slices end]] getBBox] xMax] - $column_reach}] [$die xMax]]
+set east_boxes {}
+set west_edge $east_of
+foreach column $always_on_columns {
+  lassign $column left right
+  lappend east_boxes [list $west_edge $north_of [strap_gap M9 $left] $south_of]
+  set west_edge [strap_gap M9 $right]
+}
+
+# The grid analysis needs each supply in one piece, so every other supply strap on M8
+# (M8_bridge) crosses the columns on VDD_SW, and the straps between them are cut into
+# VDD_AO pieces over the columns.
+set east_box [list $east_of $north_of [$die xMax] $south_of]
+set switched_areas [dict create M5 $slice_boxes M6 $slice_boxes M7 $slice_boxes M8 $east_boxes M9 $east_boxes \
+  M8_bridge [list $east_box]]
+set m8_straps {}
+foreach shape [[lindex [$vdd_ao getSWires] 0] getWires] {
+  if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8"} {
+    lappend m8_straps [list [$shape yMin] [$shape yMax]]
+  }
+}
+set bridges {}
+set index 0
+foreach span [lsort -integer -index 0 -unique $m8_straps] {
+  if {$index % 2 == 0} {
+    lappend bridges $span
+  }
+  incr index
+}
+
+# Layer name under which a shape on a layer is split: M8_bridge for a bridge strap
+proc area_layer {layer y1 y2} {
+  global bridges
+  if {$layer ne "M8"} {
+    return $layer
+  }
+  foreach span $bridges {
+    if {$y1 >= [lindex $span 0] && $y2 <= [lindex $span 1]} {
+      return M8_bridge
+    }
+  }
+  return M8
+}
+utl::info FLW 67 "VDD_AO columns over the east channels: [llength $always_on_columns], switched M8 and M9 from\
+  [microns $north_of] to [microns $south_of] um, [llength $bridges] M8 straps across"
 
 # A cut leaves this much between the VDD_AO and VDD_SW pieces of a strap
 set cut_gap [expr {round(0.2 * $dbu)}]
@@ -135,8 +225,8 @@ foreach shape [$ao_wire getWires] {
   set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
   if {[$shape isVia]} {
     set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
-    set bottom [area_side [[$via getBottomLayer] getName] {*}$box]
-    set top [area_side [[$via getTopLayer] getName] {*}$box]
+    set bottom [area_side [area_layer [[$via getBottomLayer] getName] [$shape yMin] [$shape yMax]] {*}$box]
+    set top [area_side [area_layer [[$via getTopLayer] getName] [$shape yMin] [$shape yMax]] {*}$box]
     if {$bottom eq "clear" && $top eq "clear"} {
       continue
     }
@@ -149,7 +239,7 @@ foreach shape [$ao_wire getWires] {
     odb::dbSBox_destroy $shape
     continue
   }
-  set layer [[$shape getTechLayer] getName]
+  set layer [area_layer [[$shape getTechLayer] getName] [$shape yMin] [$shape yMax]]
   if {[area_side $layer {*}$box] eq "clear"} {
     continue
   }

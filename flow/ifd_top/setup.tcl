@@ -45,7 +45,10 @@ set die_area {0 0 812 214}
 set core_area {1.08 1.08 810.918 212.76}
 set slice_origin {12 6}
 set slice_pitch 100
-set macro_halo {1.08 1.08}
+# The halo's height ends the south margin's rows 0.15 um below it. With 1.08 um the top
+# rail of the last row lay on the halo's edge, the grid put no via stack on it, and cells
+# in that row saw 124 mV of drop on VSS (run t18).
+set macro_halo {1.08 1.2}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -58,6 +61,12 @@ set channel_regions {
   {5 6} {u_nb_pipe.stage2*}
 }
 set channel_lane 4.0
+
+# The bus keeps to the lower 130 um of the slices' height, its pins and its stages alike.
+# Over the upper part of the slices M6 also takes the strip's overflow, and in run t18 the
+# router sent 101 of the 512 middle legs through the strip on M2 to M5, most of them legs
+# above 140 um, with up to 1.07 ns of slew at their ends.
+set bus_height 130
 
 # The power-control registers that drive a pin on the west edge stay in the rows beside
 # those pins, and the reset synchronizer and the registers that sample the power-control
@@ -74,6 +83,9 @@ set strip_units {u_desc_xbar.* u_cfg_bcast.* u_iso_clamps.*pbw_*}
 
 # Power: the switched supply feeds slices 4 to 7, and bumps sit on a 50 um grid
 set switched_slices {4 5 6 7}
+
+# M8 and M9 stay on VDD_AO over each east channel and this far over the slices beside it (um)
+set always_on_column_reach 8.0
 set bump_pitch 50
 set bump_pad 16
 
@@ -107,9 +119,10 @@ set eco_slew_margin 10
 set eco_repair 0
 
 # Routing and finishing
-# Repair on the global routes needs a second global route of the whole top. The first
-# full pass routes without it, and its routed paths decide the repair.
-set grt_repair 0
+# Repair on the global routes needs a second global route of the whole top (about 35
+# minutes). Without it the routed top of run t18 had 2,878 pins over the slew limit, on
+# strip nets that placement had left with a weak driver across 140 um and more.
+set grt_repair 1
 set route_slew_margin 20
 
 # The router's default layer assignment left the long strip nets and the clock trunk on M2
