@@ -593,3 +593,53 @@ linked in the last column.
      - 35,754
      - 78.6%
      - `Top routed on the rebuilt slice (run t18) <2026-12-21-top-route-t18.rst>`_
+   * - t18
+     - as t16
+     - whole ``signoff`` run of the routed top (2 h 11 min on 7 threads)
+     - -219.8 func, -216.3 swoff (sign-off, SS)
+     - \-
+     - \-
+     - SIGNOFF FAIL: routing (196 markers, 144 shorts), IR drop (VDD_AO 56.2%, VSS 17.7%, VDD_SW 3.5%), port skew 94.6 ps, record; lvs, slack, electrical and levels open; drc passes. Flat timing fails (-366.1 ps setup, -46.4 ps hold)
+     - 35,754
+     - 78.6%
+     - `Top sign-off of run t18, and the grid and floorplan trials after it <2026-12-22-top-signoff-t18.rst>`_
+   * - b4a
+     - c9c1314, receive inputs with a hold budget of -50 ps
+     - slice placed and tree, stopped at its global route
+     - -3.3 placed, -21.8 tree
+     - -11 placed, -205 tree
+     - \-
+     - 2,841 hold buffers for 1,357 endpoints at the tree; the budget was withdrawn
+     - 26,879 placed, 30,296 tree
+     - 52.7% placed, 55.1% tree
+     - `Slice beat store built to GDS (run b4) <2026-12-22-slice-beat-entries-built.rst>`_
+   * - b4
+     - dd644b1 (beat store with fixed entries)
+     - slice to GDS and whole ``signoff`` run
+     - +0.3 placed, -83.9 global routes, -61.8 routed, -35.3 after the ECO; sign-off -27.8 and output -33.2
+     - -246 after the ECO
+     - +2,350.9 after the ECO
+     - SIGNOFF OPEN: slack, clock-pin slew 72.0 ps on 16 pins, slew 335.9 ps on 1 pin; 0 markers, DRC, LVS and IR drop (0.164%) pass
+     - 26,749 placed, 29,533 routed
+     - 52.6% placed, 54.8% routed
+     - same
+   * - t19
+     - as t16
+     - top placed, tree and global route with repair (trial, views of e2)
+     - +2.0 placed, -48.5 tree, -47.3 global routes
+     - 0 placed, -385 tree, -992 global routes
+     - +2,032.4 tree
+     - hold -25.2 ps after the tree (6,319 hold buffers), -18.5 ps on the global routes (1,609 more); overflow 0
+     - 24,127 placed, 31,437 tree, 34,285 global routes
+     - 78.0% placed, 78.7% global routes
+     - `Top sign-off of run t18, and the grid and floorplan trials after it <2026-12-22-top-signoff-t18.rst>`_
+   * - t20, t21a
+     - as t16
+     - top floorplan and placement with the always-on columns (trials)
+     - \-
+     - \-
+     - \-
+     - probe of the placed top's own cells at activity 0.25: VDD_AO 4.7% (columns reaching 4 um) and 3.8% (8 um) against 69.0% in t19; VSS 1.7% (t20)
+     - \-
+     - \-
+     - same

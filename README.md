@@ -12,69 +12,69 @@ eight times with six SRAMs each, and `ifd_top`.
 
 ![Routed ifd_slice](runs/slice_route.png)
 
-The routed slice of run e2 (90 x 180 um): the fragment SRAMs at the bottom of the two
+The routed slice of run b4 (90 x 180 um): the fragment SRAMs at the bottom of the two
 columns, the binding SRAMs above them, the logic between the columns. Below, the routed top
-of run t18 (812 x 214 um), with its M6 wires in blue and M7 in pink: the neighbour bus crosses the eight slices on M6, and the strip of top
-logic runs along the north edge.
+of run t18 (812 x 214 um), with its M6 wires in blue and M7 in pink: the neighbour bus
+crosses the eight slices on M6, and the strip of top logic runs along the north edge.
 
 ![Routed ifd_top](runs/top_route.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen at d91b4d3: later RTL changes need a
-reason from a report, a review or a failing test. The slice was built from the frozen RTL
-to GDS (runs s15 to e2) and taken through a whole `signoff` run, which ends `SIGNOFF OPEN`:
-24 checks pass, and setup slack, clock-pin slew and signal slew are open. The top on that
-slice's views (run t18) reads setup -42.9 ps and hold -27.1 ps on its global routes, with
-no repair after its tree stage. Its detailed routing left 196 markers after 20 passes,
-nearly all M3 shorts against a supply beside the via stacks of the strip's grid in the
-middle of the strip. It was finished to GDS, and `signoff` ran on it without its drc check,
-which did not fit in the time left. Of the checks that had ended, 17 pass, lvs and electrical fail, and slack is
-open at -219.8 ps setup and -47.8 ps hold, since the top is not repaired after its tree
-stage. The hold misses at the slices' receive inputs are traced in the run
-record Top routed on the rebuilt slice.
+The design is not signed off. The RTL was frozen at d91b4d3. One change came after it, the
+beat store with two fixed entries (c9c1314), for the slice's setup miss from `pbw_ready`
+in run e2; later RTL changes still need a reason from a report, a review or a failing test.
 
-The slice's setup miss runs from `pbw_ready` into the beat store's head register. A beat
-store whose two entries never move takes `pbw_ready` off the 293 data bits (trials b1 to
-b3, kept as a patch in `runs/`): on the global routes it reads TNS -181 ps against
--1,259 ps, with the worst paths moved to the `pbw_data` outputs. It is the reason for the
-next RTL change, after which the slice and the top are built again. The slice's hand-off
-views of run e2 (LEF, Liberty a corner, SDC of each mode, netlist, SPEF, GDS) are in
-`build/ifd_slice/views`; the SDC and the copies were made by the commands of `make views`
-run one by one, since the target would have rebuilt the slice from synthesis (its stamps
-predate an edit of the slice's setup that only its global-route stage reads). `make signoff`
-has not been run. Every open item stands in `signoff/pending` with its figure.
+The slice was built from that RTL to GDS (run b4) and taken through a whole `signoff` run
+with `--record`, which ends `SIGNOFF OPEN`: 24 checks pass, including DRC, LVS and IR drop,
+and setup slack (-27.8 ps inside, -33.2 ps on the `pbw_data` outputs), clock-pin slew and
+one slew pin are open. Its hand-off views are built by `make views`.
+
+The routed top of run t18, on the earlier slice of run e2, went through its first whole
+`signoff` run, which ends `SIGNOFF FAIL` on routing (196 router markers), IR drop
+(`VDD_AO` 56.2%, `VSS` 17.7%, `VDD_SW` 3.5% against 2.0%), port skew and the missing
+record row, with lvs, slack and electrical open; drc passes. Flat timing fails. The
+causes and the changes to the top's grid and floorplan that followed (rail via stacks of one
+cut a layer, always-on M8 and M9 columns over the east channels, the bus in the lower
+130 um, no port buffers on slice-driven outputs, repair on the global routes) are in the
+run record Top sign-off of run t18. They were tried up to global routing or placement
+(trials t19 to t21a), not yet routed. Run t21 builds the top with them on the views of b4
+and was in global routing when this status was written. `make signoff` has not been run;
+the top's detailed routing alone took over six hours in run t18. Every open item stands in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
-| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run e2 |
-| Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run e2 |
-| Slice setup / hold slack, signoff at SS / FF | at least 0 | -43.7 / +5.6 ps (setup open) | `signoff` on the slice, run e2 |
-| Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run e2 |
-| Slice clock-pin slew at TT | at most 60 ps | 60.7 ps on 3 of 3,946 pins (open) | `signoff` on the slice, run e2 |
-| Slice signal slew | at most 320 ps | none over at SS; 11 pins over at FF, worst 324.6 ps (open) | `signoff` on the slice, run e2 |
-| Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.157% on VDD, 0.155% on VSS, 54.2 mW | `signoff` on the slice, run e2 |
-| Slice placed instances | about 26,000 | 26,207 placed, 29,053 routed | runs s15, e2 |
-| Slice utilization | 53% | 51.7% placed, 53.7% routed (open) | runs s15, e2 |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -42.9 / -30.2 / +684.0 ps on the global routes, -219.8 ps func on the detailed routes by the flow's extraction, no repair after the tree (run t18); -422.8 ps func routed in run t14 (open) | runs t14, t18 |
-| Top hold slack, worst of SS and FF | at least 0 | -27.1 ps func and -29.2 ps shift on the global routes, -52.3 ps func on the detailed routes (run t18); -41.8 ps routed in run t14 (open) | runs t14, t18 |
-| Top own instances | about 13,500, at most 27,000 | 25,979 placed, 33,422 after the tree (runs t13, t13c); 26,356 placed, 35,754 after the tree (run t18) (open) | runs t13, t13c, t18 |
+| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run b4 |
+| Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run b4 |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | -27.8 ps inside, -33.2 ps at the outputs / +5.9 ps (setup open); -43.7 ps in run e2 | `signoff` on the slice, run b4 |
+| Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run b4 |
+| Slice clock-pin slew at TT | at most 60 ps | 72.0 ps on 16 of 3,955 pins (open) | `signoff` on the slice, run b4 |
+| Slice signal slew | at most 320 ps | 1 pin over at SS, 335.9 ps (open) | `signoff` on the slice, run b4 |
+| Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.164% on VDD, 0.157% on VSS, 54.6 mW | `signoff` on the slice, run b4 |
+| Slice placed instances | about 26,000 | 26,749 placed, 29,533 routed | run b4 |
+| Slice utilization | 53% | 52.6% placed, 54.8% routed | run b4, `make check-floorplan` |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -219.8 / -216.3 ps at sign-off, no repair after the tree (run t18, open); -47.3 / -44.8 ps on the global routes with repair (trial t19) | `signoff` on run t18; trial t19 |
+| Top hold slack, worst of SS and FF | at least 0 | -47.8 ps at FF at sign-off (run t18, open); -18.5 ps on the global routes (trial t19) | `signoff` on run t18; trial t19 |
+| Top own instances | about 13,500, at most 27,000 | 26,356 placed, 35,754 after the tree (run t18); 24,127 placed, 31,437 after the tree, 34,285 on the global routes (trial t19) (open) | runs t18, t19 |
 | SLVT share, slice / top | at most 32% | 14.9% / 9.6% | `make measure` on runs e2 and t13n |
 | Clock latency and skew at SS, slice / top | reported | 186 to 295 ps, skew 82 ps / 585 to 748 ps on the global routes, skew 86 ps | `make measure` on runs e2 and t14 |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench) | `.ci/run` at b9465cc |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at b9465cc |
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` on the netlists of e2 and t18 (the top's written from its global-route database) |
+| Flat timing, every mode at SS and FF | no violation | setup -366.1 ps (rst_n into the reset synchronizer), hold -46.4 ps at FF (open) | `make flat-timing` on runs t18 and e2 |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e2 and t18 (the top's written from its global-route database) |
-| Top global routing overflow | none | 0 after 11 extra passes (22 min); 0 after 16 extra passes (35 min) | runs t14, t18 |
-| Top detailed routing | no marker | 15 markers after 20 passes (4 h 9 min on 12 threads) on M1 to M3 in the strip's middle (run t14); 196 after 20 passes (6 h 21 min on 12 threads), 149 of them M3 shorts against a supply beside the M7 straps' via stacks, 193 in the strip between x 300 and 500 um (run t18) (open) | runs t14, t18 |
-| Top IR drop, DRC, LVS, flat timing | as specified | LVS fails on one short of VDD_AO to VSS through two signal nets; slew over 320 ps on 2,878 pins at SS; IR drop, DRC and flat timing not run (open) | `signoff` without drc on run t18 |
+| Top global routing overflow | none | 0 after 16 extra passes (run t18); 0 with repair and a second route (trial t19) | runs t18, t19 |
+| Top detailed routing | no marker | 196 after 20 passes (6 h 21 min on 12 threads), 149 of them M3 shorts under the M7 straps, where the rails' via stacks closed M3 tracks (open) | run t18 |
+| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 56.2%, VSS 17.7%, VDD_SW 3.5%; DRC passes; LVS finds one short of VDD_AO to VSS; port skew 94.6 ps against 42.0 ps; slew over 320 ps on 2,878 pins (open) | `signoff` on run t18 |
 
 The run table in `runs/` lists every run that decided something, each with its record.
-Figures of the top rest on the final slice's views (run e2) and on the flow's own
-parasitics, so they are estimates. The IR maps of the slice's rails are
-`runs/slice_ir_vdd.png` and `runs/slice_ir_vss.png` (`make ir-map`, white for no drop,
-dark red for the worst).
+Figures of the top rest on the slice's Liberty views and on the flow's own parasitics
+where no sign-off run is named, so they are estimates. The IR maps of the rails are
+`runs/slice_ir_vdd.png` and `runs/slice_ir_vss.png` (slice, run b4) and
+`runs/top_ir_vdd_ao.png` and `runs/top_ir_vss.png` (top, run t18), made by `make ir-map`,
+white for no drop and dark red for the worst.
 
 ## Layout of the repository
 
