@@ -74,3 +74,9 @@ grew from 60.7 ps on 3 pins (e2) to 72.0 ps on 16, on leaves of the inner parser
 registers; the cause was not looked into. The run's figures are recorded in ``runs/signoff.csv``, and the
 hand-off views (``make views``) and the top's views (``make slice-abstract``) were written
 from this database. The layout picture ``runs/slice_route.png`` is of this run.
+
+With the final netlist of b4 in each slice and the routed netlist of top run t18,
+``make scan-flush`` passed (4 slice and 36 top chains, 181 s, with the stuck flop and the
+crossed chains caught) and so did ``make isolation`` (3,399 of 3,405 outputs and 3,982 of
+3,982 top flops known with slices 4 to 7 unknown, workload at 4.0 after the resume, open
+clamps caught, 580 s).

@@ -62,9 +62,9 @@ the top's detailed routing alone took over six hours in run t18. Every open item
 | Clock latency and skew at SS, slice / top | reported | 186 to 295 ps, skew 82 ps / 585 to 748 ps on the global routes, skew 86 ps | `make measure` on runs e2 and t14 |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench) | `.ci/run` at b9465cc |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at b9465cc |
-| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` on the netlists of e2 and t18 (the top's written from its global-route database) |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` on the final netlists of runs b4 and t18 |
 | Flat timing, every mode at SS and FF | no violation | setup -366.1 ps (rst_n into the reset synchronizer), hold -46.4 ps at FF (open) | `make flat-timing` on runs t18 and e2 |
-| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the netlists of e2 and t18 (the top's written from its global-route database) |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the final netlists of runs b4 and t18 |
 | Top global routing overflow | none | 0 after 16 extra passes (run t18); 0 with repair and a second route (trial t19) | runs t18, t19 |
 | Top detailed routing | no marker | 196 after 20 passes (6 h 21 min on 12 threads), 149 of them M3 shorts under the M7 straps, where the rails' via stacks closed M3 tracks (open) | run t18 |
 | Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 56.2%, VSS 17.7%, VDD_SW 3.5%; DRC passes; LVS finds one short of VDD_AO to VSS; port skew 94.6 ps against 42.0 ps; slew over 320 ps on 2,878 pins (open) | `signoff` on run t18 |
