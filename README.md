@@ -60,8 +60,8 @@ the top's detailed routing alone took over six hours in run t18. Every open item
 | Top own instances | about 13,500, at most 27,000 | 26,356 placed, 35,754 after the tree (run t18); 24,127 placed, 31,437 after the tree, 34,285 on the global routes (trial t19) (open) | runs t18, t19 |
 | SLVT share, slice / top | at most 32% | 14.9% / 9.6% | `make measure` on runs e2 and t13n |
 | Clock latency and skew at SS, slice / top | reported | 186 to 295 ps, skew 82 ps / 585 to 748 ps on the global routes, skew 86 ps | `make measure` on runs e2 and t14 |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench) | `.ci/run` at b9465cc |
-| Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at b9465cc |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20 (the slice with its configuration bench) | `.ci/run` at 0253c62 |
+| Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 0253c62 |
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` on the final netlists of runs b4 and t18 |
 | Flat timing, every mode at SS and FF | no violation | setup -366.1 ps (rst_n into the reset synchronizer), hold -46.4 ps at FF (open) | `make flat-timing` on runs t18 and e2 |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the final netlists of runs b4 and t18 |
@@ -102,11 +102,10 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (15 min 16 s on 15 cores from a clean checkout at b9465cc,
-beside the last passes of the top's detailed route; 19 min 52 s at b71d2f4 beside a global
-route). It runs `signoff` for lock,
-design, bench, coverage and mutants at both levels, side by side, the four-state
-simulations, the slice from RTL through placement
+The test command is `.ci/run` (17 min 39 s on 15 cores from a clean checkout at 0253c62,
+beside a global route of the top; 15 min 16 s at b9465cc beside detailed routing). It runs
+`signoff` for lock, design, bench, coverage and mutants at both levels, side by side, the
+four-state simulations, the slice from RTL through placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan and scan checks of the
 placed slice (`make check-floorplan`), and `signoff --early` at both levels.
