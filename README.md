@@ -57,7 +57,7 @@ the top's detailed routing alone took over six hours in run t18. Every open item
 | Slice utilization | 53% | 52.6% placed, 54.8% routed | run b4, `make check-floorplan` |
 | Top setup slack at SS, func / swoff / shift | at least 0 | -219.8 / -216.3 ps at sign-off, no repair after the tree (run t18, open); -47.3 / -44.8 ps on the global routes with repair (trial t19) | `signoff` on run t18; trial t19 |
 | Top hold slack, worst of SS and FF | at least 0 | -47.8 ps at FF at sign-off (run t18, open); -18.5 ps on the global routes (trial t19) | `signoff` on run t18; trial t19 |
-| Top own instances | about 13,500, at most 27,000 | 26,356 placed, 35,754 after the tree (run t18); 24,127 placed, 31,437 after the tree, 34,285 on the global routes (trial t19) (open) | runs t18, t19 |
+| Top own instances | about 13,500, at most 27,000 | 26,356 placed, 35,754 after the tree (run t18); 24,127 placed, 31,437 after the tree, 34,285 on the global routes (trial t19); 24,103 placed, 30,454 after the tree (run t21) (open) | runs t18, t19, t21 |
 | SLVT share, slice / top | at most 32% | 14.9% / 9.6% | `make measure` on runs e2 and t13n |
 | Clock latency and skew at SS, slice / top | reported | 186 to 295 ps, skew 82 ps / 585 to 748 ps on the global routes, skew 86 ps | `make measure` on runs e2 and t14 |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20 (the slice with its configuration bench) | `.ci/run` at 0253c62 |
