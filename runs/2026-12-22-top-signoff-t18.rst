@@ -162,4 +162,11 @@ None of the changes has been routed in detail, so the M3 shorts and the legs' ro
 not yet known to be gone, and the single-cut stacks have not been through the DRC deck.
 The port skew and the reset synchronizer's path in flat timing were not looked into. Run
 t21 takes all the changes on the views of slice run b4 (record Slice beat store built to
-GDS) from synthesis to global routing.
+GDS) from synthesis to global routing. When this record was written it had placed 24,103
+cells (setup +1.4 ps), built its tree (30,454 cells, 1,334 hold buffers, setup -25.0 ps in
+func and +2.0 ps in swoff, hold -29.3 ps), and its first global route had ended in 24
+minutes without overflow at -42.2 ps setup and -23.1 ps hold, before the repair::
+
+  [INFO FLW-0070] SS: slices' registers at 743 ps, top registers at 747 ps, slices -4 ps late
+  [INFO FLW-0070] FF: slices' registers at 518 ps, top registers at 507 ps, slices +11 ps late
+  [INFO FLW-0071] 90 links align the slices' registers with the top's
