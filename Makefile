@@ -250,11 +250,14 @@ build-all:
 	@$(MAKE) --no-print-directory slice-abstract
 	@$(MAKE) --no-print-directory top-finish
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
+
 signoff-slice:
-	@signoff run signoff/ifd_slice.toml -j $(THREADS)
+	@signoff run signoff/ifd_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	@signoff run signoff/ifd_top.toml -j $(THREADS)
+	@signoff run signoff/ifd_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 measure-slice:
 	@$(MAKE) --no-print-directory measure BLOCK=ifd_slice
