@@ -663,3 +663,23 @@ linked in the last column.
      - 29,538
      - 54.8%
      - `Slice of run b4 and top of run t21 rebuilt on a new machine <2026-12-22-slice-rebuilt-new-machine.rst>`_
+   * - t23
+     - as t16
+     - ``make signoff`` at 8fe4e51: slice x1 again, top from RTL to GDS on its views, whole ``signoff`` at both levels with ``--record`` and the own scripts
+     - -22.1 placed, -6.7 tree, -35.7 global routes, -103.7 routed; sign-off -103.7 (swoff -94.0)
+     - -1,225.1 global routes, -4,172.3 routed
+     - +1,943.9 routed
+     - hold -28.3 ps at FF at sign-off (770 endpoints); 0 markers after 9 passes (66 min on 12 threads); DRC 300 M5.AUX.3; IR drop 5.19% VDD_AO, 4.26% VSS, 3.62% VDD_SW; port skew 67.6 ps; SIGNOFF FAIL (slice SIGNOFF OPEN)
+     - 24,386 placed, 29,691 tree, 31,574 routed
+     - 78.6%
+     - `make signoff and top run t23 <2026-12-22-make-signoff-t23.rst>`_
+   * - t23e
+     - as t16
+     - top ECO with repair on a copy of t23's routed database; detailed route stopped in its first pass
+     - -61.5 ECO's extraction before routing
+     - -508.8 ECO's extraction
+     - \-
+     - hold -25.9 ps after 1,560 hold buffers; 4,112 of 39,428 nets to route
+     - 31,574 and 1,670 buffers added (110 for slew, 1,560 for hold)
+     - \-
+     - `make signoff and top run t23 <2026-12-22-make-signoff-t23.rst>`_

@@ -14,7 +14,7 @@ eight times with six SRAMs each, and `ifd_top`.
 
 The routed slice of run b4 (90 x 180 um): the fragment SRAMs at the bottom of the two
 columns, the binding SRAMs above them, the logic between the columns. Below, the routed top
-of run t18 (812 x 214 um), with its M6 wires in blue and M7 in pink: the neighbour bus
+of run t23 (812 x 214 um), with its M6 wires in blue and M7 in pink: the neighbour bus
 crosses the eight slices on M6, and the strip of top logic runs along the north edge.
 
 ![Routed ifd_top](runs/top_route.png)
@@ -25,28 +25,20 @@ The design is not signed off. The RTL was frozen at d91b4d3. One change came aft
 beat store with two fixed entries (c9c1314), for the slice's setup miss from `pbw_ready`
 in run e2; later RTL changes still need a reason from a report, a review or a failing test.
 
-The slice was built from that RTL to GDS (run b4) and taken through a whole `signoff` run
-with `--record`, which ends `SIGNOFF OPEN`: 24 checks pass, including DRC, LVS and IR drop,
-and setup slack (-27.8 ps inside, -33.2 ps on the `pbw_data` outputs), clock-pin slew and
-one slew pin are open. A targeted ECO on its routed database (trial x1, now in the flow)
-leaves only setup slack open at sign-off: -0.7 ps at one register, -18.0 ps at one output.
-Its hand-off views are built by `make views`.
+The slice was built from that RTL to GDS (run b4), and targeted ECOs on its routed
+database followed. With the ECO of trial x2, its whole `signoff` run ends
+`SIGNOFF PASS ifd_slice: 27 passed` (setup +1.0 ps, hold +6.8 ps). Its hand-off views are
+built by `make views`.
 
-The routed top of run t18, on the earlier slice of run e2, went through its first whole
-`signoff` run, which ends `SIGNOFF FAIL` on routing (196 router markers), IR drop
-(`VDD_AO` 56.2%, `VSS` 17.7%, `VDD_SW` 3.5% against 2.0%), port skew and the missing
-record row, with lvs, slack and electrical open; drc passes. Flat timing fails. The
-causes and the changes to the top's grid and floorplan that followed (rail via stacks of one
-cut a layer, always-on M8 and M9 columns over the east channels, the bus in the lower
-130 um, no port buffers on slice-driven outputs, repair on the global routes) are in the
-run record Top sign-off of run t18. They were tried up to global routing or placement
-(trials t19 to t21a), not yet routed. Run t21 built the top with them on the views of b4
-to its global route (setup -27.3 ps, hold -15.2 ps, no overflow); its detailed route was lost
-with its machine. On a new machine, b4 was built again with the same figures at every stage,
-and the top again to its tree with t21's (run t22, stopped in its global route); a targeted
-ECO of the slice was tried on it (trial x1, record Slice of run b4 and top of run t21
-rebuilt on a new machine). `make signoff` has not been run;
-the top's detailed routing alone took over six hours in run t18. Every open item stands in
+`make signoff` has run once, at 8fe4e51 on 12 threads (run t23, record make signoff and
+top run t23). It built the slice of trial x1, which ended `SIGNOFF OPEN` on two setup
+misses that x2 then closed, and the top on x1's views. The top routed without a marker in
+66 minutes and its whole `signoff` run ends `SIGNOFF FAIL`. Routing, LVS and 19 other
+checks pass. DRC fails on 300 M5 bends in the rails' via stacks, and IR drop (`VDD_AO`
+5.19%, `VSS` 4.26%, `VDD_SW` 3.62% against 2.0%), setup (-103.7 ps) and hold (-28.3 ps),
+port skew, slew, port buffers and levels are open. The scan flush, four-state and
+isolation simulations, floorplan, UPF and measure checks pass, and flat timing is open.
+The top has not yet been built on the slice of x2. Every open item stands in
 `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
@@ -54,32 +46,32 @@ the top's detailed routing alone took over six hours in run t18. Every open item
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
 | Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run b4 |
 | Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run b4 |
-| Slice setup / hold slack, signoff at SS / FF | at least 0 | -0.7 ps inside, -18.0 ps at one output (open); -27.8 and -33.2 ps in run b4 | `signoff` on the slice, trial x1 |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | +1.0 ps / +6.8 ps; -0.7 and -18.0 ps in trial x1 and run t23 | `signoff` on the slice, trial x2 |
 | Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run b4 |
 | Slice clock-pin slew at TT | at most 60 ps | passes; 72.0 ps on 16 pins in run b4 | `signoff` on the slice, trial x1 |
 | Slice signal slew | at most 320 ps | passes; 1 pin at 335.9 ps in run b4 | `signoff` on the slice, trial x1 |
 | Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.164% on VDD, 0.157% on VSS, 54.6 mW | `signoff` on the slice, run b4 |
 | Slice placed instances | about 26,000 | 26,749 placed, 29,533 routed | run b4 |
 | Slice utilization | 53% | 52.6% placed, 54.8% routed | run b4, `make check-floorplan` |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -219.8 / -216.3 ps at sign-off, no repair after the tree (run t18, open); -47.3 / -44.8 ps on the global routes with repair (trial t19) | `signoff` on run t18; trial t19 |
-| Top hold slack, worst of SS and FF | at least 0 | -47.8 ps at FF at sign-off (run t18, open); -18.5 ps on the global routes (trial t19) | `signoff` on run t18; trial t19 |
-| Top own instances | about 13,500, at most 27,000 | 26,356 placed, 35,754 after the tree (run t18); 24,127 placed, 31,437 after the tree, 34,285 on the global routes (trial t19); 24,103 placed, 30,454 after the tree (run t21) (open) | runs t18, t19, t21 |
-| SLVT share, slice / top | at most 32% | 14.9% / 9.6% | `make measure` on runs e2 and t13n |
-| Clock latency and skew at SS, slice / top | reported | 186 to 295 ps, skew 82 ps / 585 to 748 ps on the global routes, skew 86 ps | `make measure` on runs e2 and t14 |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -103.7 / -94.0 / +1,920.0 ps, no repair after the global routes (open); -61.5 ps func on the ECO's extraction with repair, not routed (trial t23e) | `signoff` on run t23 |
+| Top hold slack, worst of SS and FF | at least 0 | -28.3 ps at FF on 770 endpoints at the slices' receive inputs (open) | `signoff` on run t23 |
+| Top own instances | about 13,500, at most 27,000 | 24,386 placed, 29,691 after the tree, 31,574 routed (open) | run t23 |
+| SLVT share, slice / top | at most 32% | 15.7% / 8.8% | `make measure` in `make signoff`, run t23 |
+| Clock latency and skew at SS, slice / top | reported | 172.9 to 303.7 ps, skew 105.1 ps / 692.6 to 898.2 ps, skew 117.8 ps | `make measure` in `make signoff`, run t23 |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20 (the slice with its configuration bench) | `.ci/run` at 0253c62 |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 0253c62 |
-| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` on the final netlists of runs b4 and t18 |
-| Flat timing, every mode at SS and FF | no violation | setup -366.1 ps (the configuration broadcast's u_cfg_bcast.held[45] into slice 7), hold -46.4 ps at FF (open) | `make flat-timing` on runs t18 and e2 |
-| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` on the final netlists of runs b4 and t18 |
-| Top global routing overflow | none | 0 after 16 extra passes (run t18); 0 with repair and a second route (trial t19) | runs t18, t19 |
-| Top detailed routing | no marker | 196 after 20 passes (6 h 21 min on 12 threads), 149 of them M3 shorts under the M7 straps, where the rails' via stacks closed M3 tracks (open) | run t18 |
-| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 56.2%, VSS 17.7%, VDD_SW 3.5%; DRC passes; LVS finds one short of VDD_AO to VSS; port skew 94.6 ps against 42.0 ps; slew over 320 ps on 2,878 pins (open) | `signoff` on run t18 |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 |
+| Flat timing, every mode at SS and FF | no violation | setup -203.9 ps (the configuration broadcast's u_cfg_bcast.held[32] into slice 7), hold -34.7 ps at FF (open) | `make flat-timing` in `make signoff`, run t23 |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` in `make signoff`, run t23 |
+| Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 |
+| Top detailed routing | no marker | 0 after 9 passes (66 min on 12 threads); routing passes at sign-off | run t23 |
+| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 5.19%, VSS 4.26%, VDD_SW 3.62%; DRC 300 markers of M5.AUX.3 (M5 bends in the rails' via stacks); LVS passes; port skew 67.6 ps against 42.0 ps; slew over 320 ps on 361 pins, 1,174 ports without a buffer (open) | `signoff` on run t23 |
 
 The run table in `runs/` lists every run that decided something, each with its record.
 Figures of the top rest on the slice's Liberty views and on the flow's own parasitics
 where no sign-off run is named, so they are estimates. The IR maps of the rails are
 `runs/slice_ir_vdd.png` and `runs/slice_ir_vss.png` (slice, run b4) and
-`runs/top_ir_vdd_ao.png` and `runs/top_ir_vss.png` (top, run t18), made by `make ir-map`,
+`runs/top_ir_vdd_ao.png` and `runs/top_ir_vss.png` (top, run t23), made by `make ir-map`,
 white for no drop and dark red for the worst.
 
 ## Layout of the repository
