@@ -132,3 +132,25 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
   }
 }
 utl::info FLW 90 "long wires on paths under $long_wire_slack ps: $moved buffers moved, $repeaters repeaters added"
+
+# Output buffer of pbw_data[187]
+# The buffer sat at the port, 107 um from the BUFx24 that drives it, and that wire took
+# 55.3 ps with 168 ps of slew at its end, in the one output miss of trial x1 (18.0 ps). The
+# buffer moves to the middle of the way from its driver to the port.
+foreach iterm [[[$block findBTerm {pbw_data[187]}] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set output_buffer [$iterm getInst]
+  }
+}
+foreach iterm [[[$output_buffer findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [$iterm getAvgXY] -> x0 y0
+  }
+}
+set port_box [[$block findBTerm {pbw_data[187]}] getBBox]
+$output_buffer setLocation [expr {($x0 + [$port_box xMin]) / 2}] [expr {($y0 + [$port_box yMin]) / 2}]
+
+# Setup into u_desc.g_queue[0].entry[42]
+# _48321_ took 86.4 ps on RVT from an input slew of 83 ps, on the one inner miss of trial x1
+# (0.7 ps). Its paths run through ten more gates to the descriptor queue.
+replace_cell _48321_ OA211x2_ASAP7_75t_SL
