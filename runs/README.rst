@@ -663,3 +663,13 @@ linked in the last column.
      - 29,538
      - 54.8%
      - `Slice of run b4 and top of run t21 rebuilt on a new machine <2026-12-22-slice-rebuilt-new-machine.rst>`_
+   * - x2
+     - dd644b1
+     - slice ECO as x1, with the output buffer of ``pbw_data[187]`` moved to the middle of its wire and one gate on SLVT; whole ``signoff`` run
+     - sign-off +1.0
+     - sign-off 0
+     - +2,351.1
+     - hold +6.8 ps; markers 0 after six passes (954 of 30,275 nets); SIGNOFF PASS, 27 checks
+     - 29,538
+     - 54.8%
+     - `Slice ECO trial x2 <2026-12-22-slice-eco-x2.rst>`_
