@@ -6,7 +6,7 @@ This was the first ``make signoff``. It ran at 8fe4e51 on 12 threads
 empty when the session began. The slice's stages had been built a few minutes earlier in
 the same folder by ``make finish BLOCK=ifd_slice THREADS=8``, so ``build-all`` found them
 up to date and went on with the slice's views and the top. Run t23 is the top that it built.
-The whole command took 3 hours 36 minutes from the slice's views to the last IR map and
+The whole command took 3 hours 34 minutes from the slice's views to the last IR map and
 ended ``make signoff: failed: signoff-top``. Every other step passed, or ended open on an
 item in the pending list.
 
@@ -83,7 +83,7 @@ with M6 and M7 shown.
 Sign-off of t23
 ---------------
 
-``signoff run signoff/ifd_top.toml -j 12 --record`` took about 40 minutes (2,281 s to its last check)::
+``signoff run signoff/ifd_top.toml -j 12 --record`` took 38 minutes::
 
   SIGNOFF FAIL ifd_top (not signed off): 21 passed; failed: routing, drc, lvs, record;
     open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults

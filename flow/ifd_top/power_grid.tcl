@@ -51,6 +51,43 @@ add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# Stacked rail vias
+# Where a rail's via stack from M2 to M7 passes M5, it leaves two overlapping M5 pads of
+# different widths (46 by 54 nm over 24 by 67 nm), whose outline has a step that the DRC deck
+# reads as a bend (M5.AUX.3, 300 markers in run t23). Each such pair gets a rectangle over
+# both.
+set m5 [[ord::get_db_tech] findLayer M5]
+set patches 0
+foreach name {VDD_AO VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set pads {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDX] < 200 && [$box getDY] < 200} {
+        lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set pads [lsort -integer -index 0 $pads]
+    for {set first 0} {$first < [llength $pads]} {incr first} {
+      lassign [lindex $pads $first] ax1 ay1 ax2 ay2
+      for {set second [expr {$first + 1}]} {$second < [llength $pads]} {incr second} {
+        lassign [lindex $pads $second] bx1 by1 bx2 by2
+        if {$bx1 > $ax2} {
+          break
+        }
+        if {$by1 > $ay2 || $by2 < $ay1} {
+          continue
+        }
+        set outline [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+        if {$outline ni [list [lindex $pads $first] [lindex $pads $second]]} {
+          odb::dbSBox_create $swire $m5 {*}$outline NONE
+          incr patches
+        }
+      }
+    }
+  }
+}
+utl::info FLW 93 "$patches M5 patches over stacked rail vias"
+
 # Middle of the gap between two straps of a layer nearest a position, along x for a
 # vertical layer and along y for a horizontal one
 proc strap_gap {layer target} {
