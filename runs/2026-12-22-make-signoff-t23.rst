@@ -150,7 +150,12 @@ what its global-route repair left, plus the difference between global and detail
 
 Port skew fell from 94.6 to 67.6 ps. On placement estimates after the tree, a probe of the
 same port registers read a spread of 32 ps at SS, so most of the skew comes with the routed
-clock wires. That probe was not kept.
+clock wires. That probe was not kept. Sign-off's clock arrivals, grouped by unit, show where:
+the neighbour bus's 1,024 registers in the channels average 771.0 ps (751.9 to 786.5), the
+crossbar's 2,799 in the strip 816.5 ps (771.1 to 845.2), and the receive guards of slices 6
+and 7 are the earliest (736.5 ps). The trunk balanced these leaves to 10 ps on estimated
+wires, so the strip's local trees come out about 45 ps later on their routes than the
+channels'.
 
 The project's own steps
 -----------------------
