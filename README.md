@@ -33,8 +33,9 @@ built by `make views`.
 `make signoff` has run once, at 8fe4e51 on 12 threads (run t23, record make signoff and
 top run t23). It built the slice of trial x1, which ended `SIGNOFF OPEN` on two setup
 misses that x2 then closed, and the top on x1's views. The top routed without a marker in
-66 minutes and its whole `signoff` run ends `SIGNOFF FAIL`. Routing, LVS and 19 other
-checks pass. DRC fails on 300 M5 bends in the rails' via stacks, and IR drop (`VDD_AO`
+66 minutes and its whole `signoff` run ends `SIGNOFF FAIL`. 21 checks pass, and routing and
+LVS fail only on their emptied pending rows, now removed. DRC fails on 300 M5 bends in the
+rails' via stacks (the grid now puts a rectangle over each, not yet routed), and IR drop (`VDD_AO`
 5.19%, `VSS` 4.26%, `VDD_SW` 3.62% against 2.0%), setup (-103.7 ps) and hold (-28.3 ps),
 port skew, slew, port buffers and levels are open. The scan flush, four-state and
 isolation simulations, floorplan, UPF and measure checks pass, and flat timing is open.
