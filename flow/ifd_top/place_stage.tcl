@@ -68,9 +68,9 @@ save_stage 3_1_global
 
 buffer_ports
 
-# A buffer-write output and rx_tready are driven by a slice's own output buffer, or by a
-# clamp that repair can size, over a few um to the edge. Their port buffers are taken out
-# again, 2,336 cells of the top's count that would serve nothing.
+# A switched slice's buffer-write outputs and rx_tready are driven by a clamp over a few um
+# to the edge, which repair can size, so their port buffers are taken out again. A port
+# driven straight from a slice pin keeps its buffer, since sign-off wants a cell there.
 proc unbuffer_outputs {patterns} {
   set block [ord::get_db_block]
   set removed 0
@@ -85,6 +85,10 @@ proc unbuffer_outputs {patterns} {
     }
     set buffer [$driver getInst]
     set source [[$buffer findITerm A] getNet]
+    set source_driver [$source getFirstOutput]
+    if {$source_driver eq "NULL" || [[[$source_driver getInst] getMaster] isBlock]} {
+      continue
+    }
     odb::dbInst_destroy $buffer
     foreach iterm [$source getITerms] {
       $iterm disconnect

@@ -114,9 +114,9 @@ set hold_margin 8
 set hold_buffer_percent 30
 set eco_slew_margin 10
 
-# Repair on the extracted routes routes the whole top again (over an hour), so the top
-# keeps its detailed routes until its routed paths have been read
-set eco_repair 0
+# Repair on the extracted routes. The ECO routes only the nets that it changed, and on run
+# t23's routed top it took setup from -105.7 to -61.5 ps before routing.
+set eco_repair 1
 
 # Routing and finishing
 # Repair on the global routes needs a second global route of the whole top (about 35
