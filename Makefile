@@ -245,10 +245,15 @@ signoff: build-all
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# Placement and routing change with the thread count, and the ECO edits name cells, so each
+# level is built on its own fixed count
+SLICE_THREADS ?= 8
+TOP_THREADS   ?= 11
+
 build-all:
-	@$(MAKE) --no-print-directory finish BLOCK=ifd_slice
-	@$(MAKE) --no-print-directory slice-abstract
-	@$(MAKE) --no-print-directory top-finish
+	@$(MAKE) --no-print-directory finish BLOCK=ifd_slice THREADS=$(SLICE_THREADS)
+	@$(MAKE) --no-print-directory slice-abstract THREADS=$(SLICE_THREADS)
+	@$(MAKE) --no-print-directory top-finish THREADS=$(TOP_THREADS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
