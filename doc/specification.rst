@@ -411,6 +411,17 @@ on the global routes than estimated (run t13n), because most of it lay on M2 and
 top's global route therefore assigns layers by each net's resistance, and the same tree
 then reads 585 to 748 ps at SS, with 86 ps of skew (run t14).
 
+Leaves balanced on estimates drift apart once they are routed. Extracted, the trunk's M6
+branches along the strip are 40 to 60 ps slower than their estimate, and the legs down the
+channels 25 to 35 ps faster. In run t23 the registers on port paths therefore spread from
+67.6 ps before the mean to 41.1 ps after it at SS, where 42 ps is allowed each way. The
+top's ECO stage reads the extracted routes, finds the first trunk buffer above each port
+register, and puts delay links ahead of every trunk buffer whose port registers are early,
+as far as its latest port register allows. It then repairs setup and hold again. On a copy
+of run t23's routes, 28 links brought the port registers to between 31.3 ps before and
+1.6 ps after the mean at SS, and between 22.3 ps before and 7.3 ps after it at FF, in the
+late arrivals that the flow reads.
+
 Sizes and margins
 -----------------
 
