@@ -693,3 +693,43 @@ linked in the last column.
      - 31,574 and 1,670 buffers added (110 for slew, 1,560 for hold)
      - \-
      - `make signoff and top run t23 <2026-12-22-make-signoff-t23.rst>`_
+   * - t23s
+     - as t16
+     - top ECO's port-register links on a copy of t23's routed database, then repair; not routed
+     - -127.1 with the links, -39.1 after repair (ECO's extraction)
+     - -499.1 ECO's extraction
+     - \-
+     - hold -25.9 ps (receive inputs) after 1,844 hold buffers; port registers -31.3 to +1.6 ps of the mean at SS, from -73.7 to +14.5
+     - 28 links added
+     - \-
+     - `Top port registers and receive hold on routed clocks <2026-12-23-top-port-clock.rst>`_
+   * - x3a
+     - as x2
+     - slice from the floorplan with a receive hold budget of -50 ps, 4 threads, ECO edits of x2; whole ``signoff``
+     - placed -3.3, tree -21.8, global routes -45.0; sign-off -10.5 (output -21.9)
+     - \-
+     - +2,314.7 global routes
+     - hold -3.2 ps at FF; clock-pin slew 94.8 ps at TT; SIGNOFF FAIL (slack, clocks)
+     - 26,879 placed, 30,296 tree, 31,141 routed
+     - 55.6%
+     - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
+   * - x3b
+     - as x2
+     - as x3a on 8 threads (same placement, another tree and routes)
+     - sign-off -38.0 (output -22.7)
+     - \-
+     - \-
+     - hold -4.4 ps at FF; clock-pin slew 104.4 ps at TT; 14 slew pins at FF
+     - 31,186 routed
+     - 55.6%
+     - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
+   * - x3c
+     - as x2
+     - x3b's ECO again without the edit of clock leaf 8
+     - sign-off -38.7 (output -22.7)
+     - \-
+     - \-
+     - hold -0.6 ps at FF; clock-pin slew 92.7 ps at TT (leaf 9 with the binding SRAM); 15 slew pins at FF; SIGNOFF FAIL (slack, clocks, electrical)
+     - 31,185 routed
+     - 55.6%
+     - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_

@@ -1,0 +1,86 @@
+Slice receive hold budget (trials x3a, x3b, x3c)
+=================================================
+
+The top cannot repair hold at the slices' receive inputs, since each input pin also feeds
+the slice's header decode, whose setup leaves no room for a delay in front of the pin
+(record Top port registers and receive hold on routed clocks). The slice therefore takes
+the hold on its own branches into the beat entries. In these trials every receive input
+(``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tuser``, ``rx_tvalid``) has a hold budget
+of -50 ps in function and shift, in the slice's SDC and in its sign-off configuration
+(``input_ns = [-0.050, 0.420]``). The 50 ps are what 5% on-chip variation takes from a
+port path at FF on the top's routed clock (529.4 ps to the reference register against
+470.2 ps to the slice pin in run t23). They ran in their own worktree, beside run t24, on
+branch ``trial-slice3``; nothing of them is on main yet.
+
+Runs
+----
+
+The budget reaches every stage from the floorplan on, so the slice was rebuilt. x3a ran
+on 4 threads and x3b on 8, to see whether the slice ECO's edits, which name cells, still
+meet the cells of runs b4 to x2. Both placed exactly the same database (26,879 cells,
+-3.3 ps), which differs from x2's (26,749, +0.3 ps), so the new budget, not the thread count,
+changed the placement. From the tree on the two runs differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - x2
+     - x3b (8 threads)
+     - x3c (x3b without the leaf-8 edit)
+   * - cells placed, tree, global routes, routed
+     - 26,749 / 28,935 / 29,320 / 29,538
+     - 26,879 / 30,296 / 31,022 / 31,186
+     - 31,185 routed
+   * - flow's own setup / hold after the ECO
+     - -38.4 / +6.8 ps
+     - -41.3 / -4.4 ps
+     - -38.7 / -0.6 ps
+   * - sign-off setup, internal / output
+     - +1.0 / +2.5 ps
+     - -38.0 / -22.7 ps
+     - -38.7 / -22.7 ps
+   * - sign-off hold at FF
+     - +6.8 ps
+     - -4.4 ps (``s1_copy_bits[52]/SI``)
+     - -0.6 ps (``u_desc.g_entry[52].entry[2]/SI``)
+   * - clock-pin slew at TT (limit 60 ps)
+     - passes
+     - 104.4 ps, 16 pins
+     - 92.7 ps, 17 pins
+   * - slew at FF (limit 320 ps)
+     - passes
+     - 14 pins, worst 325.5 ps
+     - 15 pins, worst 327.4 ps
+
+x3b's sign-off folder was moved away while its last checks (mutants, gate simulation and
+DRC) were still running, so those three failed for want of their files. Its other figures
+stand. The receive inputs themselves meet the new budget: no hold miss of x3b or x3c starts at a
+receive port. The tree, hold and routing buffers add about 1,650 cells to each slice.
+
+What failed
+-----------
+
+The ECO's edits were written for the layout of runs b4 to x2, and two of them name cells
+of the tree. In x3b the leaf-8 edit moved five registers spread over 25 um onto one new
+buffer, and the hold miss at ``s1_copy_bits[52]/SI`` is one of them. x3c drops that edit.
+Its clock-slew miss is then the same fault as the edit was written for, on another leaf::
+
+  clknet_leaf_9_clk_core_regs driver clkbuf_leaf_9_clk_core_regs BUFx8_ASAP7_75t_L at 33.912 76.14
+    u_bind.g_way\[0\].u_sram.u_ram fakeram_256x64 17.788 87.036
+    u_inner.s1_copy_bits\[4\]$_DFF_P_ SDFHx1_ASAP7_75t_L 33.307 114.879
+    ...
+    u_outer.res\[143\]$_DFF_P_ SDFHx1_ASAP7_75t_L 32.281 56.559
+
+The binding SRAM's clock pin joined a leaf whose registers reach from y = 56.6 to 114.9 um.
+The edit should find that leaf by the SRAM pin, not by its name. The setup misses
+(``u_hash.state[0]`` into ``u_desc.g_queue[2].entry[42]``, and ``u_buf.read_pointer[1]`` to
+``pbw_data[4]``, 11 outputs) and the slew at FF are new paths of this layout and have not
+been read yet.
+
+Not done
+--------
+
+x3 is not signed off and is not merged. The next round rewrites the ECO's named edits so
+that they find their cells by query, and reads the new setup paths. The top has not been
+built on x3's views.
