@@ -146,7 +146,9 @@ foreach inst [$block getInsts] {
 
   # From stage 1 to stage 2, on a new buffer in stage 1's channel
   set net [[$inst findITerm QN] getNet]
-  set buffer [odb::dbInst_create $block $bus_leg_buffer [$inst getName]_leg]
+  # The buffer and its net need names of their own, or an extracted node of the net (NAME:12)
+  # reads as a pin of the buffer and the net loses its parasitics
+  set buffer [odb::dbInst_create $block $bus_leg_buffer [$inst getName]_leg_buffer]
   set leg [odb::dbNet_create $block [$inst getName]_leg]
   foreach iterm [loads $net] {
     if {[[$iterm getInst] getGroup] ne [$inst getGroup]} {
