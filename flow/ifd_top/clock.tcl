@@ -37,9 +37,9 @@ set delay_link_ps 30
 set clock_cluster_size 20
 set clock_cluster_diameter 60
 
-# Median late arrival in ps of the clock pins given, at one corner
-proc median_arrival {pins corner} {
-  set arrivals {}
+# Latest arrival in ps of each clock pin given, at one corner, by the pin's full name
+proc clock_arrivals {pins corner} {
+  set arrivals [dict create]
   foreach pin $pins {
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -54,9 +54,15 @@ proc median_arrival {pins corner} {
     }
     $paths finish
     if {$latest ne ""} {
-      lappend arrivals $latest
+      dict set arrivals [sta::get_full_name $pin] $latest
     }
   }
+  return $arrivals
+}
+
+# Median late arrival in ps of the clock pins given, at one corner
+proc median_arrival {pins corner} {
+  set arrivals [dict values [clock_arrivals $pins $corner]]
   if {![llength $arrivals]} {
     utl::error FLW 76 "no clock arrival at $corner"
   }

@@ -12,29 +12,6 @@ set port_window_ps [expr {0.05 * $clock_period}]
 set port_margin_ps 12
 set skew_link_ps 26
 
-# Latest arrival of each clock pin at one corner (ps)
-proc clock_arrivals {pins corner} {
-  set arrivals [dict create]
-  foreach pin $pins {
-    set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
-        set arrival [expr {[$path arrival] * 1e12}]
-        if {$latest eq "" || $arrival > $latest} {
-          set latest $arrival
-        }
-      }
-    }
-    $paths finish
-    if {$latest ne ""} {
-      dict set arrivals [sta::get_full_name $pin] $latest
-    }
-  }
-  return $arrivals
-}
-
 # Top registers on a path from or to a port, scan ports aside, found through the gates
 proc port_register_clock_pins {} {
   set block [ord::get_db_block]
