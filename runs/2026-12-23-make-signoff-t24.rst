@@ -1,0 +1,98 @@
+make signoff, run t24
+=====================
+
+Run t24 is the second ``make signoff``, started at a54ca9f with
+``make signoff THREADS=11 SIGNOFF_FLAGS=--record``. The build folder held the slice of
+trial x2 (copied from its trial's folder, so that every slice stage was found up to date)
+and the top of run t23, which t24 rebuilt from its floorplan. Against t23 it brings:
+
+- the slice of trial x2, which passes its own whole sign-off run;
+- a rectangle over each pair of stacked rail-via pads on M5 (for the 300 M5.AUX.3 bends);
+- port buffers kept on every port that a slice pin drives (the 1,174 ports of t23's
+  electrical miss); only the switched slices' buffer-write outputs and ``rx_tready``,
+  which a clamp drives, lose theirs (1,168 buffers);
+- the top's repair on the extracted routes turned on (trial t23e);
+- from its ECO stage on, the delay links for early port registers of 7c33c62 (record Top
+  port registers and receive hold on routed clocks), committed while the run was routing.
+  The later commits before its ECO stage changed no input of the top's stages, so t24 is
+  the build of c477b6d.
+
+The bus legs' buffer names (ec83a62) came after the top's placement and are not in t24.
+
+Stages of the top, 11 threads
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Cells
+     - Setup func (ps)
+     - Hold (ps)
+   * - floorplan
+     - 183 s
+     -
+     -
+     -
+   * - place
+     - 177 s
+     - 25,284
+     - +4.2
+     -
+   * - tree
+     - 377 s
+     - 31,647
+     - -1.7
+     - -23.9
+   * - global route and repair
+     - 78 min
+     - 34,510
+     - -17.3
+     - -16.5
+   * - detailed route
+     - 131 min
+     - 34,510
+     - -76.2 (ECO's extraction)
+     - -34.3
+   * - ECO: repair and port-register links
+     - routing
+     - 2,985 added, resized or moved
+     - not read
+     - not read
+
+Against t23 (24,386 placed, -22.1 ps; 31,574 routed, -103.7 ps), the top places 898 more
+cells, most of them the kept port buffers, and meets timing at placement. After the tree
+the slices' registers were aligned with the top's to -3 ps at SS and +11 ps at FF::
+
+  [INFO FLW-0070] SS: slices' registers at 743 ps, top registers at 746 ps, slices -3 ps late
+  [INFO FLW-0070] FF: slices' registers at 518 ps, top registers at 507 ps, slices +11 ps late
+  [INFO FLW-0071] 99 links align the slices' registers with the top's
+
+Detailed routing ended clean after 14 passes, in 2 hours 11 minutes against t23's
+66 minutes. Passes 8 and later ran on one thread each (pass 8 took 47 minutes for
+67 markers), so the few last markers lay in one tile::
+
+  [INFO DRT-0199]   Number of violations = 14380.   (then ... 160, 145, 67, 28, ... 0)
+  [INFO DRT-0267] cpu time = 00:48:00, elapsed time = 00:47:34, memory = 20071.64 (MB), peak = 24662.10 (MB)
+
+On the routed top the flow's extraction reads setup -76.2 ps and TNS -1,605.6 ps, against
+-105.7 ps and -13,504.6 ps in t23. The ECO's port-register step found the same 1,597 port
+registers and a lower clock than in t23 (mean 787.6 ps against 854.1 ps), and 12 links
+brought them from 47.7 ps before the mean to 29.3 ps::
+
+  [INFO FLW-0095] round 0: port registers from 739.9 to 796.1 ps at SS, mean of the registers 787.6 ps
+  [INFO FLW-0095] round 2: port registers from 764.9 to 796.1 ps at SS, mean of the registers 794.2 ps
+  [INFO FLW-0096] 12 links delay the early port registers' leaves
+  [INFO FLW-0070] 2985 cells added, resized or moved, 5953 of 43500 nets to route
+
+The ECO's detailed route of those nets read 16,718 markers after its first pass (21 minutes),
+about as many as a full route's first pass, so the kept wires left the new ones little room.
+
+Where the run stood
+-------------------
+
+The ECO's detailed route was still running when this record was written. Its later
+passes, the top's GDS, both sign-off runs and the project's own scripts of t24 had not run
+then, so no figure of t24's routed top stands in the README or the pending list, which
+keep run t23's.

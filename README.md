@@ -39,8 +39,15 @@ rails' via stacks (the grid now puts a rectangle over each, not yet routed), and
 5.19%, `VSS` 4.26%, `VDD_SW` 3.62% against 2.0%), setup (-103.7 ps) and hold (-28.3 ps),
 port skew, slew, port buffers and levels are open. The scan flush, four-state and
 isolation simulations, floorplan, UPF and measure checks pass, and flat timing is open.
-The top has not yet been built on the slice of x2. Every open item stands in
-`signoff/pending` with its figure.
+`make signoff` ran a second time at c477b6d on 11 threads (run t24, record make signoff,
+run t24), on the slice of x2 with port buffers on every slice-driven port, repair on the
+extracted routes and delay links for the early port registers. Its top routed clean and
+read -76.2 ps before its ECO, against -105.7 ps in t23, and its ECO was still routing when
+this status was written, so its sign-off figures are not in this table. Hold at the slices'
+receive inputs cannot be repaired at the top, and trials x3a to x3c give the slice a
+receive hold budget of -50 ps for it. They meet that budget but miss setup, hold and clock
+slew on the slice's named ECO edits, which were written for x2's layout (record Slice
+receive hold budget). Every open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
