@@ -76,6 +76,10 @@ Detailed routing ended clean after 14 passes, in 2 hours 11 minutes against t23'
   [INFO DRT-0199]   Number of violations = 14380.   (then ... 160, 145, 67, 28, ... 0)
   [INFO DRT-0267] cpu time = 00:48:00, elapsed time = 00:47:34, memory = 20071.64 (MB), peak = 24662.10 (MB)
 
+The routed top before its ECO is ``runs/top_route_t24.png`` (M6 and M7 shown), which looks
+like t23's: the bus on M6 over the slices' lower part, and the strip's wiring along the
+north edge.
+
 On the routed top the flow's extraction reads setup -76.2 ps and TNS -1,605.6 ps, against
 -105.7 ps and -13,504.6 ps in t23. The ECO's port-register step found the same 1,597 port
 registers and a lower clock than in t23 (mean 787.6 ps against 854.1 ps), and 12 links
@@ -86,8 +90,20 @@ brought them from 47.7 ps before the mean to 29.3 ps::
   [INFO FLW-0096] 12 links delay the early port registers' leaves
   [INFO FLW-0070] 2985 cells added, resized or moved, 5953 of 43500 nets to route
 
-The ECO's detailed route of those nets read 16,718 markers after its first pass (21 minutes),
-about as many as a full route's first pass, so the kept wires left the new ones little room.
+The ECO's detailed route of those nets stopped twice on a pin without an access point
+(DRT-1231), and each time the flow destroyed that net's wires and started the route again
+from its first pass::
+
+  [WARNING FLW-0072] no access to u_desc_xbar.g_queue\[4\].fields\[3\]\[56\]$_DFF_P_/SE, so net18472 is routed again
+  [INFO DRT-0199]   Number of violations = 16718.
+  [INFO DRT-0199]   Number of violations = 8466.
+  [WARNING FLW-0072] no access to u_desc_xbar.eng_desc\[345\]$_DFF_P_/D, so _08590_ is routed again
+
+The first pass of the second attempt took 21 minutes and left about as many markers as a
+full route's first pass, so the kept wires leave the new ones little room. The second stop
+came after the second pass, 35 minutes into that attempt, and threw both passes away. A
+check of every changed pin's access before the route, rather than after each stop, would
+save those passes. It was not written this session.
 
 Where the run stood
 -------------------
