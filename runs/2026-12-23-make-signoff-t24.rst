@@ -56,7 +56,7 @@ Stages of the top, 11 threads
      - -76.2 (ECO's extraction)
      - -34.3
    * - ECO: repair and port-register links
-     - routing
+     - stopped after 1 h 45 min
      - 2,985 added, resized or moved
      - not read
      - not read
@@ -90,7 +90,7 @@ brought them from 47.7 ps before the mean to 29.3 ps::
   [INFO FLW-0096] 12 links delay the early port registers' leaves
   [INFO FLW-0070] 2985 cells added, resized or moved, 5953 of 43500 nets to route
 
-The ECO's detailed route of those nets stopped twice on a pin without an access point
+The ECO's detailed route of those nets stopped three times on a pin without an access point
 (DRT-1231), and each time the flow destroyed that net's wires and started the route again
 from its first pass::
 
@@ -98,17 +98,21 @@ from its first pass::
   [INFO DRT-0199]   Number of violations = 16718.
   [INFO DRT-0199]   Number of violations = 8466.
   [WARNING FLW-0072] no access to u_desc_xbar.eng_desc\[345\]$_DFF_P_/D, so _08590_ is routed again
+  [INFO DRT-0199]   Number of violations = 17619.
+  [INFO DRT-0199]   Number of violations = 9350.
+  [WARNING FLW-0072] no access to u_desc_xbar.g_queue\[7\].fields\[3\]\[18\]$_DFF_P_/D, so desc_data\[466\] is routed again
 
-The first pass of the second attempt took 21 minutes and left about as many markers as a
-full route's first pass, so the kept wires leave the new ones little room. The second stop
-came after the second pass, 35 minutes into that attempt, and threw both passes away. A
-check of every changed pin's access before the route, rather than after each stop, would
-save those passes. It was not written this session.
+Each attempt's first pass took about 21 minutes and left about as many markers as a full
+route's first pass, so the kept wires leave the new ones little room, and each stop threw
+away two passes. The flow allows eight attempts, which would have taken hours, so the run
+was stopped at 05:05, 1 hour 45 minutes into its ECO. A check of every changed pin's
+access before the route, rather than after each stop, would save those passes; it was not
+written this session. All three pins lie in the crossbar's queues in the strip.
 
-Where the run stood
--------------------
+Where the run stopped
+---------------------
 
-The ECO's detailed route was still running when this record was written. Its later
-passes, the top's GDS, both sign-off runs and the project's own scripts of t24 had not run
-then, so no figure of t24's routed top stands in the README or the pending list, which
-keep run t23's.
+The run was stopped in the top's ECO stage. t24 has no routed ECO, no top GDS, no sign-off
+run at either level and no result of the project's own scripts, so the README and the
+pending list keep run t23's figures. The slice of x2 is unchanged and still passes its own
+sign-off (record Slice ECO trial x2).

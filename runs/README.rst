@@ -735,11 +735,11 @@ linked in the last column.
      - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
    * - t24
      - as t16
-     - ``make signoff`` at c477b6d on 11 threads: slice x2, top from its floorplan with port buffers on slice-driven ports, the M5 pad rectangles, repair on the extracted routes and the port-register links; its ECO was still routing when recorded
+     - ``make signoff`` at c477b6d on 11 threads: slice x2, top from its floorplan with port buffers on slice-driven ports, the M5 pad rectangles, repair on the extracted routes and the port-register links; stopped in its ECO's detailed route after three restarts on pins without access
      - +4.2 placed, -1.7 tree, -17.3 global routes, -76.2 routed (flow's extraction)
      - -80.6 global routes, -1,605.6 routed
      - +1,054.3 global routes
-     - hold -34.3 ps routed; 0 markers after 14 passes (131 min); ECO: 12 links, 5,953 of 43,500 nets to route, 16,718 markers after its first pass
+     - hold -34.3 ps routed; 0 markers after 14 passes (131 min); ECO: 12 links, 5,953 of 43,500 nets to route, three DRT-1231 restarts (16,718, 8,466, 17,619, 9,350 markers)
      - 25,284 placed, 31,647 tree, 34,510 global routes
      - 78.7%
      - `make signoff, run t24 <2026-12-23-make-signoff-t24.rst>`_

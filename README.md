@@ -42,8 +42,9 @@ isolation simulations, floorplan, UPF and measure checks pass, and flat timing i
 `make signoff` ran a second time at c477b6d on 11 threads (run t24, record make signoff,
 run t24), on the slice of x2 with port buffers on every slice-driven port, repair on the
 extracted routes and delay links for the early port registers. Its top routed clean and
-read -76.2 ps before its ECO, against -105.7 ps in t23, and its ECO was still routing when
-this status was written, so its sign-off figures are not in this table. Hold at the slices'
+read -76.2 ps before its ECO, against -105.7 ps in t23. The ECO's detailed route stopped
+three times on a pin without access and started again each time, so the run was stopped
+there, and it has no sign-off figure in this table. Hold at the slices'
 receive inputs cannot be repaired at the top, and trials x3a to x3c give the slice a
 receive hold budget of -50 ps for it. They meet that budget but miss setup, hold and clock
 slew on the slice's named ECO edits, which were written for x2's layout (record Slice
