@@ -1,5 +1,5 @@
-Slice receive hold budget (trials x3a, x3b, x3c)
-=================================================
+Slice receive hold budget (trials x3a to x3d)
+=============================================
 
 The top cannot repair hold at the slices' receive inputs, since each input pin also feeds
 the slice's header decode, whose setup leaves no room for a delay in front of the pin
@@ -78,9 +78,29 @@ The edit should find that leaf by the SRAM pin, not by its name. The setup misse
 ``pbw_data[4]``, 11 outputs) and the slew at FF are new paths of this layout and have not
 been read yet.
 
+Trial x3d: the SRAMs' leaves split by query
+-------------------------------------------
+
+x3d replaces the leaf-8 edit with a rule that finds each SRAM's leaf from the SRAM's clock
+pin and gives the registers more than 20 um from the leaf's buffer a buffer of their own on
+each side. It split four leaves::
+
+  [INFO FLW-0097] 2 registers of clkbuf_leaf_9_clk_core_regs on clkbuf_leaf_9_clk_core_regs_north
+  [INFO FLW-0097] 1 registers of clkbuf_leaf_9_clk_core_regs on clkbuf_leaf_9_clk_core_regs_south
+  [INFO FLW-0098] 4 SRAM clock leaves split
+
+Its whole sign-off run ends ``SIGNOFF FAIL ifd_slice (not signed off): 24 passed; failed:
+slack, clocks, electrical, record``. The clock-pin slew fell from 92.7 ps to 60.2 ps on one
+pin (``u_desc.g_entry[85].entry[2]``), but the moved ``u_cfg.next_record[1]`` now misses port
+skew by 0.005 ps (42.0 ps, 1 of 869), setup is -39.8 ps inside and -32.6 ps at the outputs
+(13 endpoints, ``u_buf.read_pointer[1]`` to ``pbw_data[32]``), hold -6.7 ps at a scan input,
+and 11 pins exceed the slew limit at FF by up to 3.7 ps. On the output paths the read
+pointer's clock arrives about 30 ps after the slice's mean, and the pointer fans out through
+two buffers of 29 and 26 loads to the read multiplexers.
+
 Not done
 --------
 
-x3 is not signed off and is not merged. The next round rewrites the ECO's named edits so
-that they find their cells by query, and reads the new setup paths. The top has not been
+x3 is not signed off and is not merged. The next round rewrites the ECO's other named edits
+so that they find their cells by query, and works on the read pointer's output paths. The top has not been
 built on x3's views.

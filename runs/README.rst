@@ -743,3 +743,13 @@ linked in the last column.
      - 25,284 placed, 31,647 tree, 34,510 global routes
      - 78.7%
      - `make signoff, run t24 <2026-12-23-make-signoff-t24.rst>`_
+   * - x3d
+     - as x2
+     - x3c with each SRAM's leaf split by query (4 leaves)
+     - sign-off -39.8 (output -32.6)
+     - \-
+     - \-
+     - hold -6.7 ps at FF; clock-pin slew 60.2 ps on 1 pin; port skew 42.0 ps on 1 register; 11 slew pins at FF; SIGNOFF FAIL (slack, clocks, electrical, record)
+     - 31,190 routed
+     - 55.6%
+     - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_

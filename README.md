@@ -45,7 +45,7 @@ extracted routes and delay links for the early port registers. Its top routed cl
 read -76.2 ps before its ECO, against -105.7 ps in t23. The ECO's detailed route stopped
 three times on a pin without access and started again each time, so the run was stopped
 there, and it has no sign-off figure in this table. Hold at the slices'
-receive inputs cannot be repaired at the top, and trials x3a to x3c give the slice a
+receive inputs cannot be repaired at the top, and trials x3a to x3d give the slice a
 receive hold budget of -50 ps for it. They meet that budget but miss setup, hold and clock
 slew on the slice's named ECO edits, which were written for x2's layout (record Slice
 receive hold budget). Every open item stands in `signoff/pending` with its figure.
