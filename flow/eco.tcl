@@ -91,6 +91,7 @@ if {$repair} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_final.rpt
   global_connect
+  save_stage 5_3_eco_placed
 }
 
 # The router stops with DRT-1231 where a kept wire has taken the last access to a pin. That
@@ -105,13 +106,18 @@ proc route_nets {report} {
     if {!$failed} {
       return [report_route_violations $report]
     }
-    if {$attempt > 8 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt > 8 || ![llength $pins]} {
       error $message
     }
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    utl::warn FLW 72 "no access to $pin, so [$net getName] is routed again"
-    odb::dbWire_destroy [$net getWire]
+    foreach {line pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      utl::warn FLW 72 "no access to $pin, so [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
 }
 
@@ -126,7 +132,14 @@ proc remove_signal_wires {block} {
   return $removed
 }
 
-if {[llength $changed]} {
+set route_whole [expr {[info exists eco_route_whole] && $eco_route_whole}]
+if {[llength $changed] && $route_whole} {
+  # Every signal net is routed again from the incremental global routes
+  set removed [remove_signal_wires $block]
+  utl::info FLW 74 "[llength $changed] cells added, resized or moved, every signal net routed again ($removed wires removed)"
+  route_nets $build/reports/5_3_eco_drc.rpt
+  save_stage 5_3_eco
+} elseif {[llength $changed]} {
   # Only nets whose cells, places or rule changed lose their wires. The incremental global
   # route has already taken those of the nets that it routed again.
   set current [net_layouts $block]

@@ -114,9 +114,16 @@ set hold_margin 8
 set hold_buffer_percent 30
 set eco_slew_margin 10
 
-# Repair on the extracted routes. The ECO routes only the nets that it changed, and on run
-# t23's routed top it took setup from -105.7 to -61.5 ps before routing.
+# Repair on the extracted routes. On run t23's routed top it took setup from -105.7 to
+# -61.5 ps before routing.
 set eco_repair 1
+
+# The ECO routes every signal net again from its global routes. In run t24 it changed 5,953
+# of 43,500 nets, mostly in the strip, and the routes kept around them gave 16,718 markers
+# after the first pass, against 14,380 for the whole top from its global routes. Three
+# times a kept wire also took the last access to a crossbar flop's pin (DRT-1231), and
+# each time the router started again.
+set eco_route_whole 1
 
 # Routing and finishing
 # Repair on the global routes needs a second global route of the whole top (about 35
