@@ -417,7 +417,11 @@ channels 25 to 35 ps faster. In run t23 the registers on port paths therefore sp
 67.6 ps before the mean to 41.1 ps after it at SS, where 42 ps is allowed each way. The
 top's ECO stage reads the extracted routes, finds the first trunk buffer above each port
 register, and puts delay links ahead of every trunk buffer whose port registers are early,
-as far as its latest port register allows. It then repairs setup and hold again. On a copy
+as far as its latest port register allows. It then repairs setup and hold again, and
+routes every signal net of the top again from its global routes. In run t24 the repair
+changed 2,985 cells, most of them in the strip, and a route of only the changed nets
+stopped three times on a pin that the kept wires had left without access. The whole route
+ended clean in 71 minutes. On a copy
 of run t23's routes, 28 links brought the port registers to between 31.3 ps before and
 1.6 ps after the mean at SS, and between 22.3 ps before and 7.3 ps after it at FF, in the
 late arrivals that the flow reads.

@@ -112,7 +112,48 @@ written this session. All three pins lie in the crossbar's queues in the strip.
 Where the run stopped
 ---------------------
 
-The run was stopped in the top's ECO stage. t24 has no routed ECO, no top GDS, no sign-off
-run at either level and no result of the project's own scripts, so the README and the
-pending list keep run t23's figures. The slice of x2 is unchanged and still passes its own
-sign-off (record Slice ECO trial x2).
+The run was stopped in the top's ECO stage. The slice of x2 is unchanged and still passes
+its own sign-off (record Slice ECO trial x2).
+
+ECO again with every net routed (t24e)
+--------------------------------------
+
+The stage ran again at 4ad4b87 on t24's routed database (11 threads), now with every
+signal net routed again from the ECO's global routes after the repair
+(``eco_route_whole``), and every pin named in a DRT-1231 stop losing its net's wires. The
+repair made the same 2,985 changes in 25 minutes. The route then needed no restart and
+ended clean after 71 minutes (peak 27.1 GB), against 131 minutes for the route stage::
+
+  [INFO FLW-0074] 2985 cells added, resized or moved, every signal net routed again (37547 wires removed)
+  [INFO DRT-0199]   Number of violations = 13978.   (then 3693, 3092, ... 151, 45, 28, 28, ... 0)
+  [INFO FLW-0063] detailed routing left 0 violations
+
+The routed result is far worse than its input: setup -229.6 ps and TNS -3,526.0 ps in func
+(t24 before the ECO: -76.2 ps and -1,605.6 ps), hold -28.4 ps, and 37,311 cells against
+34,510. Every worst path runs from ``nb_in`` into a stage-1 register of the neighbour bus,
+through hold buffers that the ECO put on the bus's 306 um leg::
+
+  u_nb_pipe.stage1[73]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1490.35 1719.93 -229.59 (VIOLATED)
+       1   11.8  101.0   53.4 1363.3 ^ hold27015/Y (BUFx2_ASAP7_75t_R)
+       1   22.4  151.3   89.2 1452.4 ^ wire27009/Y (BUFx2_ASAP7_75t_L)
+       1   22.0  188.8  157.4 1609.8 ^ hold27016/Y (BUFx2_ASAP7_75t_R)
+
+This is the naming fault of the bus legs (fixed in ec83a62, after t24's placement): the
+extracted SPEF of t24's routes names each leg's buffer and net alike, and the ECO's session
+dropped the parasitics of the legs with 1,001 STA-1652 warnings
+(``pin u_nb_pipe.stage1\[33\]$_DFF_P__leg:18 not found``). The hold repair then saw the
+legs without wire, found 2,231 hold misses led by ``u_nb_pipe.stage1[81]`` and put x2
+buffers into them, which the routed legs cannot carry. A top placed from ec83a62 on has
+distinct leg names, so its ECO reads the legs' parasitics. t24e's database is kept aside
+and not used further.
+
+The route itself shows that the whole route after the ECO converges: 71 minutes, no pin
+without access, against three restarts of the partial route.
+
+Trial t24r: t24's routes without the ECO
+----------------------------------------
+
+To read t24's routed top at sign-off (its port buffers, the M5 pad rectangles of the rails'
+via stacks), the routed database before the ECO was taken as the ECO's output, as the flow
+does when the repair changes nothing, and finished and signed off on 4 threads beside the
+other runs. See below for its figures.

@@ -753,3 +753,13 @@ linked in the last column.
      - 31,190 routed
      - 55.6%
      - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
+   * - t24e
+     - as t16
+     - t24's ECO again at 4ad4b87 on 11 threads, every signal net routed again after the repair; the repair read the bus legs without parasitics (naming fault)
+     - -229.6 routed (flow's extraction; nb_in to u_nb_pipe.stage1 through hold buffers on a leg)
+     - -3,526.0 routed
+     - +1,523.5 routed
+     - hold -28.4 ps; 0 markers after the ECO's whole route (71 min, no DRT-1231 stop)
+     - 37,311 routed
+     - 78.9%
+     - `make signoff, run t24 <2026-12-23-make-signoff-t24.rst>`_
