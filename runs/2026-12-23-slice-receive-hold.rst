@@ -98,6 +98,74 @@ and 11 pins exceed the slew limit at FF by up to 3.7 ps. On the output paths the
 pointer's clock arrives about 30 ps after the slice's mean, and the pointer fans out through
 two buffers of 29 and 26 loads to the read multiplexers.
 
+Trials x3e to x3e3: the SRAMs on their own buffers, and ECO rounds
+------------------------------------------------------------------
+
+The ECO's named edits for x1's layout were dropped (``place3841``, ``place2700``, the slew
+buffer at ``u_outer.res[143]`` and the move of ``pbw_data[187]``'s output buffer), and three
+rules took the place of x3d's leaf split:
+
+* each SRAM's clock pin gets a BUFx8 of its own beside it, on the input of the leaf that it
+  had joined, since its 25 fF made up two thirds of that leaf's load (leaf 2 of x3d: 36 fF,
+  60 ps from its input against 39 ps for a leaf of registers, with ``u_buf.read_pointer[1]``
+  on it clocked at 311 ps against a mean of 274 ps). Setup and hold are repaired again after;
+* a buffer of more than 48 loads on a failing path gets a twin that takes half its loads;
+* a buffer at the end of a long wire on a near-critical path moves to the wire's middle
+  from 50 um on, not 80 (the last wire of x3d's output miss was 78 um).
+
+x3e ran them on x3's routes (4 threads). Its flow's extraction of the routed ECO, which
+gives the same slack as sign-off's on this layout (a probe on x3d's final database read
+-39.8 ps with either), showed the output paths mended and the inner path not::
+
+  WNS -33.6 TNS -115.8 HOLD -0.8 (FF)
+  PATH -33.6 u_hash.state[0]$_DFF_P_/QN -> u_desc.g_queue[2].entry[42]$_DFF_P_/D
+  PATH -0.3 u_buf.read_pointer[1]$_DFF_P_/QN -> pbw_data[34]
+
+The repair's own session had seen only -18.6 ps on 25 endpoints after its first pass, and
+no failing path through the 101 loads of ``place4115``, so the twin rule did nothing. The
+session times every net that it changes without its routes, and the clock edits change the
+leaf nets above the SRAMs, so its slack is optimistic. The ECO stage therefore now runs in
+rounds: each further round starts from the previous round's routed database and its own
+extraction. (x3e's stage stopped at its very end on a line of the script that was being
+edited for the rounds while it ran; its routed database was complete.)
+
+x3e2, the first run with two rounds, stopped in the second round's setup repair::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_43191_/Y' and net '_17913_' at grid (15105, 175275): found route to 1 pins, expected 2
+
+In x3e3 a setup repair that stops so is reported (FLW-0066) and the block's edits go on.
+Its first round repeated x3e's exactly (383 cells changed, 1,069 nets routed); the second
+changed 46 cells and routed 312 nets, and the flow's extraction read -6.3 ps and +8.1 ps of
+hold. The whole sign-off run ends ``SIGNOFF FAIL ifd_slice (not signed off): 25 passed;
+failed: slack, electrical, record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - x3d
+     - x3e3
+   * - setup, internal / output (SS)
+     - -39.8 ps (9 endpoints) / -32.6 ps (13)
+     - -9.6 ps (``desc_ready`` to ``u_desc.packet_number[17]``, 1) / -1.1 ps (``pbw_data[3]``, 1)
+   * - hold (FF)
+     - -6.7 ps
+     - +8.1 ps
+   * - clock-pin slew at TT, port skew
+     - 60.2 ps on 1 pin; 42.0 ps on 1 register
+     - both pass
+   * - slew over 320 ps
+     - 11 pins at FF
+     - 12 at SS (worst 325.6 ps at ``_30784_/B2``), 17 at FF (334.8 ps)
+   * - routed cells, cell area
+     - 31,190
+     - 31,218, 4,304.7 um2 (recorded 4,166.2, so ``record`` fails)
+
+The slew pins lie on nets that the second round changed, such as ``net8017`` (``wire8025``,
+a BUFx16f with 45 loads), which that round's session timed without their routes. The
+``desc_ready`` path runs through an incrementer's chain of eight OR3 gates and a hold buffer
+(``hold8289``, 19.8 ps). x3e4 runs three rounds.
+
 Not done
 --------
 

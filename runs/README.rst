@@ -763,3 +763,33 @@ linked in the last column.
      - 37,311 routed
      - 78.9%
      - `make signoff, run t24 <2026-12-23-make-signoff-t24.rst>`_
+   * - x3e
+     - as x2
+     - x3's routes, ECO with each SRAM on its own clock buffer, twins for buffers of over 48 loads, buffer moves from 50 um; one round
+     - -33.6 routed (flow's extraction, equal to sign-off's on this layout); output -0.3
+     - -115.8
+     - \-
+     - hold -0.8 ps at FF; stage stopped at its end on a script edited during the run
+     - 383 cells changed
+     - \-
+     - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
+   * - x3e2
+     - as x2
+     - x3e with two ECO rounds
+     - stopped in round 2 (RSZ-0074 in setup repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - same
+   * - x3e3
+     - as x2
+     - x3e2 with a stopped setup repair reported (FLW-0066); whole ``signoff``
+     - sign-off -9.6 (output -1.1)
+     - -9.6
+     - \-
+     - hold +8.1 ps at FF; clocks pass; 12 slew pins at SS (325.6 ps); SIGNOFF FAIL (slack, electrical, record)
+     - 31,218 routed
+     - 55.7%
+     - same
