@@ -787,7 +787,7 @@ linked in the last column.
      - as x2
      - x3e2 with a stopped setup repair reported (FLW-0066); whole ``signoff``
      - sign-off -9.6 (output -1.1)
-     - -9.6
+     - -10.7 with the output
      - \-
      - hold +8.1 ps at FF; clocks pass; 12 slew pins at SS (325.6 ps); SIGNOFF FAIL (slack, electrical, record)
      - 31,218 routed
