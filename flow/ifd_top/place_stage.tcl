@@ -70,7 +70,9 @@ buffer_ports
 
 # A switched slice's buffer-write outputs and rx_tready are driven by a clamp over a few um
 # to the edge, which repair can size, so their port buffers are taken out again. A port
-# driven straight from a slice pin keeps its buffer, since sign-off wants a cell there.
+# driven straight from a slice pin keeps its buffer, since sign-off wants a cell there, and
+# so does a port whose clamp also feeds the top's own logic (seven valid and last outputs of
+# slices 4 to 7 in run t24r), since the port would then share its net with that logic.
 proc unbuffer_outputs {patterns} {
   set block [ord::get_db_block]
   set removed 0
@@ -86,7 +88,7 @@ proc unbuffer_outputs {patterns} {
     set buffer [$driver getInst]
     set source [[$buffer findITerm A] getNet]
     set source_driver [$source getFirstOutput]
-    if {$source_driver eq "NULL" || [[[$source_driver getInst] getMaster] isBlock]} {
+    if {$source_driver eq "NULL" || [[[$source_driver getInst] getMaster] isBlock] || [llength [$source getITerms]] > 2} {
       continue
     }
     odb::dbInst_destroy $buffer
