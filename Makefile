@@ -245,9 +245,9 @@ signoff: build-all
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Placement and routing change with the thread count, and the ECO edits name cells, so each
-# level is built on its own fixed count
-SLICE_THREADS ?= 8
+# The tree and the routes change with the thread count, so each level is built on its own
+# fixed count. The slice's ECO rounds were settled on 4.
+SLICE_THREADS ?= 4
 TOP_THREADS   ?= 11
 
 build-all:

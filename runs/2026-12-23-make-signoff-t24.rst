@@ -154,6 +154,59 @@ Trial t24r: t24's routes without the ECO
 ----------------------------------------
 
 To read t24's routed top at sign-off (its port buffers, the M5 pad rectangles of the rails'
-via stacks), the routed database before the ECO was taken as the ECO's output, as the flow
-does when the repair changes nothing, and finished and signed off on 4 threads beside the
-other runs. See below for its figures.
+via stacks), the routed database before the ECO was copied by hand to the ECO's output, as
+the flow does when the repair changes nothing, then finished (``finish-stage gds-stage``)
+and signed off in full on 4 threads beside the other runs (85 minutes, most of it DRC).
+Its slice is x2's, whose own sign-off run was not repeated in this build folder, so the
+folder's slice report was still x1's. Sign-off then took the slice's GDS as unjudged
+(``levels``) and gave the slices no power, so the top's power (32.1 mW) and IR drop leave
+out the slices' current. The run ends ``SIGNOFF FAIL ifd_top (not signed off): 23 passed;
+failed: drc, record; open: ir, slack, clocks, electrical, levels``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t23
+     - t24r
+   * - setup at SS, func / swoff
+     - -103.7 ps (177 endpoints) / -94.0 ps
+     - -76.2 ps (105 of 11,104, ``u_cfg_bcast.granted[7]`` to ``held[49]``) / -67.1 ps (``nb_in[122]`` to ``u_nb_pipe.stage1[122]``)
+   * - output setup at SS
+     - -6.6 ps (``eng6_desc[50]``)
+     - -37.9 ps (``u_nb_pipe.stage2[75]`` to ``nb_out[75]``, 7 endpoints)
+   * - hold at FF
+     - -28.3 ps on 770 endpoints
+     - -24.6 ps on 46 endpoints (``rx4_tdata[100]`` into slice 4)
+   * - port skew at SS
+     - 67.6 ps, 183 of 1,595 registers over
+     - 45.1 ps, 122 of 1,595 over (no ECO links in t24r); TT and FF pass
+   * - DRC
+     - 300 markers of M5.AUX.3 on the rails' via stacks
+     - passes; the pending row is to be removed
+   * - slew over 320 ps at SS
+     - 361 pins (worst 699.1 ps)
+     - 361 pins (worst 717.1 ps at ``output15723/A``, the port buffer of ``nb_out[75]``)
+   * - ports without a buffer
+     - 1,174
+     - 7 (valid and last outputs of slices 4 to 7, whose clamp also feeds top logic)
+   * - IR drop VDD_AO / VSS / VDD_SW
+     - 5.19% / 4.26% / 3.62%
+     - 5.89% / 2.23% / 0%, without the slices' power
+   * - cells, cell area
+     - 31,574 routed, 4,745.3 um2
+     - 34,510 routed, 4,948.4 um2
+
+The worst slew pins are the port buffers of ``nb_out`` on the east edge. Stage 2 of the
+bus sits in the channel between slices 5 and 6, so its last leg runs about 205 um from a
+BUFx12f at x = 606 um to the port buffer at x = 810.5 um, with no repeater, and its far end
+reaches 717 ps of slew and misses the output budget by 37.9 ps. The legs' single M6 wire
+was chosen because repeaters in every channel overflowed M6 at global route (see the
+comment on the legs in the top's placement script); a repeater in one channel per leg has
+not been tried. The drop on ``VDD_AO`` lies at a trunk buffer in the same channel
+(607.4, 38.1 um), which is fed only from the strip's bumps, 160 um away, through the M8
+and M9 column over the channel.
+
+The top's placement now keeps the port buffer where the clamp also feeds top logic; on
+t24's placement that keeps 12 of the 1,168 buffers that t24 took out, and no output port
+shares its net with another pin.

@@ -793,3 +793,13 @@ linked in the last column.
      - 31,218 routed
      - 55.7%
      - same
+   * - t24r
+     - as t16
+     - t24's routes without the ECO, finished and signed off in full on 4 threads; slice x2 with no run of its own in that folder, so no slice power
+     - sign-off -76.2 (output -37.9 at nb_out[75]); swoff -67.1
+     - -1,541 sign-off
+     - passes
+     - hold -24.6 ps at FF (46 endpoints); DRC passes; port skew 45.1 ps at SS; 361 slew pins; 7 ports without a buffer; IR VDD_AO 5.89% without slice power; SIGNOFF FAIL
+     - 34,510 routed
+     - 78.7%
+     - `make signoff, run t24 <2026-12-23-make-signoff-t24.rst>`_
