@@ -199,9 +199,9 @@ failed: drc, record; open: ir, slack, clocks, electrical, levels``.
 
 A count of t24's routed top by instance name gives 15,819 logic cells (the netlist's own),
 6,767 hold buffers, 4,585 port buffers (2,360 inputs, 2,225 outputs), 3,810 placement repair
-buffers, 2,178 long-wire buffers and about 860 clock cells. Most hold buffers are
-expected at the slices' receive inputs, whose hold the slice of trials x3 takes inside; their places
-were not counted.
+buffers, 2,178 long-wire buffers and about 860 clock cells. Of the hold buffers,
+6,084 stand in the south margin, where the receive inputs enter, 522 in the strip and 161 in
+the channels. The slice of trials x3 takes the receive inputs' hold inside.
 
 The worst slew pins are the port buffers of ``nb_out`` on the east edge. Stage 2 of the
 bus sits in the channel between slices 5 and 6, so its last leg runs about 205 um from a
