@@ -36,7 +36,7 @@ reason = "flops are swapped for scan flops and stitched into four chains after p
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [-0.050, 0.420]
 output_ns = [0.0, 0.440]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -77,6 +77,14 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [-0.050, 1.0]
+output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -13,10 +13,12 @@ set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Receive stream, through the top's wiring and guard
+# Receive stream, through the top's wiring and guard. The top's port paths share no clock
+# path with the slices' pins, so on-chip variation moves them about 50 ps early at FF. The
+# slice takes that hold on the branches that have setup to spare.
 set rx_in [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser rx_tvalid}]
 set_input_delay {*}$outside -max 420 $rx_in
-set_input_delay {*}$outside -min 0 $rx_in
+set_input_delay {*}$outside -min -50 $rx_in
 set_output_delay {*}$outside -max 440 [get_ports rx_tready]
 set_output_delay {*}$outside -min 0 [get_ports rx_tready]
 

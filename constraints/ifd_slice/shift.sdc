@@ -14,5 +14,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]
 set_input_delay {*}$outside -max 1000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# Receive stream early at FF, as in function
+set_input_delay {*}$outside -min -50 [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser rx_tvalid}]
 set_output_delay {*}$outside -max 1000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
