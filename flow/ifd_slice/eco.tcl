@@ -24,32 +24,58 @@ foreach bit {0 1 2 3 4 5 6} {
   replace_cell [get_cells "u_buf.read_pointer\[$bit\]\$_DFF_P_"] SDFHx1_ASAP7_75t_SL
 }
 
-# Clock leaf 8
-# The leaf took the clock pin of u_bind.g_way[0]'s SRAM (25 fF) when the SRAMs joined the
-# tree, beside 16 registers spread from y = 60 to 121 um, and its far pins reached 72.0 ps of
-# slew at TT against 60 (run b4). The five registers north of the SRAM get a buffer of their
-# own on the leaf's input, and the leaf takes a BUFx12 for the SRAM and the rest.
-set leaf [$block findInst clkbuf_leaf_8_clk_core_regs]
-set north_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] \
-  clkbuf_leaf_8_north_clk_core_regs]
-set north_net [odb::dbNet_create $block clknet_leaf_8_north_clk_core_regs]
-$north_net setSigType CLOCK
-[$north_buffer findITerm A] connect [[$leaf findITerm A] getNet]
-[$north_buffer findITerm Y] connect $north_net
-set xs {}
-set ys {}
-foreach bit {3 6 7 52 56} {
-  set iterm [[sta::sta_to_db_inst [get_cells "u_inner.s1_copy_bits\[$bit\]\$_DFF_P_"]] findITerm CLK]
-  lassign [$iterm getAvgXY] -> x y
-  lappend xs $x
-  lappend ys $y
-  $iterm disconnect
-  $iterm connect $north_net
+# Clock leaves of the SRAMs
+# An SRAM's clock pin joins the nearest leaf when the SRAMs are hung on the register tree,
+# and such a leaf can reach registers 60 um apart (72.0 ps of slew at TT on leaf 8 of run b4,
+# 92.7 ps on leaf 9 of trial x3c, against 60). Registers more than sram_leaf_reach um from
+# the leaf's buffer get a buffer of their own on each side, on the leaf's input, and the
+# leaf takes a BUFx12 for the SRAM and the rest.
+set sram_leaf_reach 20
+set split_leaves 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set leaf_net [[$sram findITerm clk] getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  lassign [[$leaf findITerm Y] getAvgXY] -> leaf_x leaf_y
+  set far [dict create]
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $sram} {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $sram_leaf_reach * $dbu} {
+      dict lappend far [expr {$y > $leaf_y ? "north" : "south"}] $iterm
+    }
+  }
+  dict for {side iterms} $far {
+    set name [$leaf getName]_$side
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] -> x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 97 "[llength $iterms] registers of [$leaf getName] on $name"
+  }
+  if {[dict size $far]} {
+    replace_cell [$leaf getName] BUFx12_ASAP7_75t_L
+    incr split_leaves
+  }
 }
-$north_buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-$north_buffer setPlacementStatus PLACED
-replace_cell clkbuf_leaf_8_clk_core_regs BUFx12_ASAP7_75t_L
+utl::info FLW 98 "$split_leaves SRAM clock leaves split"
 
 # Slew at _43326_/A
 # u_outer.res[143] drives five loads on 21 fF of wire, the farthest 32 um north of it, where
