@@ -10,13 +10,6 @@ proc place_driver {load_pin x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Setup into u_inner.s1_copy_bits[119]
-# place3841 drove 42 loads on 18 fF of wire from a BUFx3 (159 ps of slew at SS) and place2700
-# drove 22 loads on 25 fF from a BUFx5, both on the path from u_outer.res[123] that missed by
-# 27.8 ps at sign-off (run b4). The repair sized neither.
-replace_cell place3841 BUFx12f_ASAP7_75t_L
-replace_cell place2700 BUFx12f_ASAP7_75t_L
-
 # Read pointer on SLVT
 # Every pbw_data miss starts at a copy of the read pointer, which took 60 to 75 ps from clock
 # to output. The copies hold 27 ps of hold slack or more at their outputs.
@@ -24,68 +17,87 @@ foreach bit {0 1 2 3 4 5 6} {
   replace_cell [get_cells "u_buf.read_pointer\[$bit\]\$_DFF_P_"] SDFHx1_ASAP7_75t_SL
 }
 
-# Clock leaves of the SRAMs
-# An SRAM's clock pin joins the nearest leaf when the SRAMs are hung on the register tree,
-# and such a leaf can reach registers 60 um apart (72.0 ps of slew at TT on leaf 8 of run b4,
-# 92.7 ps on leaf 9 of trial x3c, against 60). Registers more than sram_leaf_reach um from
-# the leaf's buffer get a buffer of their own on each side, on the leaf's input, and the
-# leaf takes a BUFx12 for the SRAM and the rest.
-set sram_leaf_reach 20
-set split_leaves 0
+# Clock pins of the SRAMs
+# An SRAM's clock pin loads its leaf with 25 fF, as much as forty registers. Such a leaf
+# reached 92.7 ps of slew at TT across 58 um in trial x3c, and in x3d the registers of
+# leaf 2 were clocked 20 ps after those of other leaves, on the read pointer's output paths.
+# Each SRAM therefore gets a buffer of its own beside its pin, on the leaf's input.
+set sram_buffers 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ni $macro_masters} {
     continue
   }
-  set leaf_net [[$sram findITerm clk] getNet]
-  set leaf [[$leaf_net getFirstOutput] getInst]
-  lassign [[$leaf findITerm Y] getAvgXY] -> leaf_x leaf_y
-  set far [dict create]
-  foreach iterm [$leaf_net getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $sram} {
+  set clock_pin [$sram findITerm clk]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  set name sram_clock_buffer_$sram_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lassign [$clock_pin getAvgXY] -> x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+}
+utl::info FLW 97 "$sram_buffers SRAM clock pins on buffers of their own"
+
+# The SRAMs' clocks moved, so setup and hold are repaired again
+repair_timing -setup -sequence sizeup,swap,vt_swap -setup_margin $setup_margin
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 65 "hold repair stopped: $message"
+}
+
+# Buffers of many loads on failing paths
+# place4115 drove 101 loads over 20 by 40 um from a BUFx10, on 73 fF, and its farthest load
+# saw 156 ps of slew on the inner miss of trial x3d (-39.8 ps). A buffer of more than
+# twin_fanout loads on a failing path gets a twin of its own size on its input, and each
+# takes the half of the loads on its side, from their middle.
+set twin_fanout 48
+set twinned [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
       continue
     }
-    lassign [$iterm getAvgXY] -> x y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $sram_leaf_reach * $dbu} {
-      dict lappend far [expr {$y > $leaf_y ? "north" : "south"}] $iterm
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set name [$inst getName]
+    if {[dict exists $twinned $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
     }
-  }
-  dict for {side iterms} $far {
-    set name [$leaf getName]_$side
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] -> x y
-      lappend xs $x
-      lappend ys $y
-      $iterm disconnect
-      $iterm connect $net
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+      }
     }
-    $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 97 "[llength $iterms] registers of [$leaf getName] on $name"
-  }
-  if {[dict size $far]} {
-    replace_cell [$leaf getName] BUFx12_ASAP7_75t_L
-    incr split_leaves
+    if {[llength $loads] <= $twin_fanout || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set twinned $name 1
+    lassign [split_by_location $loads [expr {([llength $loads] + 1) / 2}]] near far
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block ${name}_twin_net]
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach load $far {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $twin_net
+    }
+    foreach {cell half} [list $inst $near $twin $far] {
+      set xs [lmap load $half {lindex $load 1}]
+      set ys [lmap load $half {lindex $load 2}]
+      $cell setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $cell setPlacementStatus PLACED
+    }
   }
 }
-utl::info FLW 98 "$split_leaves SRAM clock leaves split"
-
-# Slew at _43326_/A
-# u_outer.res[143] drives five loads on 21 fF of wire, the farthest 32 um north of it, where
-# sign-off read 335.9 ps at SS against 320 (run b4). A buffer beside the flop takes the two
-# far XOR inputs.
-set flop_pin [get_pins {u_outer.res[143]$_DFF_P_/QN}]
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects $flop_pin] \
-  -load_pins [get_pins {_43326_/A _43228_/A}] -buffer_name slew_buffer -net_name slew_net
-lassign [[sta::sta_to_db_pin $flop_pin] getAvgXY] -> x y
-place_driver [get_pins _43326_/A] $x $y
+utl::info FLW 99 "[dict size $twinned] buffers of over $twin_fanout loads on failing paths twinned"
 
 # Long wires on near-critical paths
 # The beat store sits at the south edge and pbw_data leaves from the north edge, so an output
@@ -94,9 +106,10 @@ place_driver [get_pins _43326_/A] $x $y
 # long_wire_length um is halved. Where it ends at a buffer, as at the outputs, that buffer
 # moves to the middle of the wire and costs nothing. Elsewhere a repeater goes in the middle,
 # which pays only from 120 um on, since a buffer costs about 20 ps and half the wire saves
-# three quarters of its delay.
+# three quarters of its delay. A move costs nothing, so it starts at 50 um. The last wire of
+# trial x3d's output miss at pbw_data[32] was 78 um long.
 set long_wire_slack 15
-set long_wire_length 80
+set long_wire_length 50
 set repeater_length 120
 set halved [dict create]
 set moved 0
@@ -158,23 +171,6 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
   }
 }
 utl::info FLW 90 "long wires on paths under $long_wire_slack ps: $moved buffers moved, $repeaters repeaters added"
-
-# Output buffer of pbw_data[187]
-# The buffer sat at the port, 107 um from the BUFx24 that drives it, and that wire took
-# 55.3 ps with 168 ps of slew at its end, in the one output miss of trial x1 (18.0 ps). The
-# buffer moves to the middle of the way from its driver to the port.
-foreach iterm [[[$block findBTerm {pbw_data[187]}] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set output_buffer [$iterm getInst]
-  }
-}
-foreach iterm [[[$output_buffer findITerm A] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lassign [$iterm getAvgXY] -> x0 y0
-  }
-}
-set port_box [[$block findBTerm {pbw_data[187]}] getBBox]
-$output_buffer setLocation [expr {($x0 + [$port_box xMin]) / 2}] [expr {($y0 + [$port_box yMin]) / 2}]
 
 # Setup into u_desc.g_queue[0].entry[42]
 # _48321_ took 86.4 ps on RVT from an input slew of 83 ps, on the one inner miss of trial x1
