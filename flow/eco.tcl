@@ -1,8 +1,12 @@
 # Routed ECO: repair on extracted parasitics, then detailed routing of the nets it changed
 source flow/lib.tcl
 
+# A second round starts from the first one's routes, on their own extraction
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [expr {$round == 1 ? "5_route" : "5_3_eco"}]
+
 read_platform_corners {SS FF}
-read_db $build/5_route.odb
+read_db $build/$input.odb
 set ::clock_tree_built 1
 set mode [lindex $modes 0]
 read_mode_sdc $mode
@@ -16,8 +20,8 @@ set repair [expr {![info exists eco_repair] || $eco_repair}]
 # the wires of untouched nets, the routes are extracted in a session of their own.
 if {$repair} {
   set spef $build/5_3_eco.before.spef
-  exec env DB=$build/5_route.odb SPEF=$spef openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl \
-    > $build/logs/5_3_eco.extract.log 2>@1
+  exec env DB=$build/$input.odb SPEF=$spef openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl \
+    > $build/logs/5_3_eco.extract.$round.log 2>@1
   foreach corner $::loaded_corners {
     read_spef -corner $corner $spef
   }
@@ -171,10 +175,20 @@ if {[llength $changed] && $route_whole} {
   # The routed database is taken as it was read, since this session's extraction has
   # dropped its patches
   utl::info FLW 70 "no cell added or resized, so the routes stand"
-  file copy -force $build/reports/5_route_drc.rpt $build/reports/5_3_eco_drc.rpt
-  file copy -force $build/5_route.odb $build/5_3_eco.odb
+  if {$round == 1} {
+    file copy -force $build/reports/5_route_drc.rpt $build/reports/5_3_eco_drc.rpt
+    file copy -force $build/5_route.odb $build/5_3_eco.odb
+  }
 }
 extract_routed $build/5_3_eco.spef
 report_tns
 report_wns
 report_worst_slack -min
+
+# The repair sees every net that it changes without its routes, so the routed result is
+# worse than the repair's own figures. Another round repairs on the new routes.
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+if {$round < $rounds && [llength $changed]} {
+  utl::info FLW 75 "ECO round [expr {$round + 1}] of $rounds"
+  exec env ECO_ROUND=[expr {$round + 1}] openroad -no_init -exit -threads $::env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+}

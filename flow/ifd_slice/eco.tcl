@@ -10,6 +10,10 @@ proc place_driver {load_pin x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Two rounds. Trial x3e's repair saw -18.6 ps before routing and its routes read -33.6 ps,
+# on a path through a buffer of 101 loads that the first round did not find failing.
+set eco_rounds 2
+
 # Read pointer on SLVT
 # Every pbw_data miss starts at a copy of the read pointer, which took 60 to 75 ps from clock
 # to output. The copies hold 27 ps of hold slack or more at their outputs.
@@ -30,6 +34,9 @@ foreach sram [$block getInsts] {
   set clock_pin [$sram findITerm clk]
   set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
   set name sram_clock_buffer_$sram_buffers
+  if {[string match sram_clock_buffer_* [$leaf getName]]} {
+    continue
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
