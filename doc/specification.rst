@@ -381,7 +381,10 @@ copy (an x5 gate) drives up to eight nearby registers directly and no gate has a
 own behind it. The tree builder then balances the ungated registers against the gates' own
 delay. The SRAM clock pins are taken off the net before the tree is built, and each is then
 joined to the nearest leaf net that arrives within 15 ps of the registers' median, so the
-SRAMs are clocked with the registers around them.
+SRAMs are clocked with the registers around them. An SRAM's clock pin loads a leaf with
+25 fF, as much as forty registers, so the slice's ECO later gives each SRAM a buffer of its
+own beside the pin, on the input of the leaf that it joined. The leaf's registers then
+arrive with those of other leaves, and the SRAM about 10 ps earlier than before.
 
 The top's registers lie along a die 812 um wide, and the tree builder's own tree over that
 shape clocked them from 379 to 947 ps. They hang instead on a trunk of our own, an H-tree
@@ -433,6 +436,12 @@ specification's. A slice port is reached through the top's wiring and at most on
 guard gate, which we allow 80 ps on the receive side and 100 ps on the way out. Ports
 between a slice and the strip registers get half the period each way.
 
+The receive inputs also arrive up to 50 ps early. A top port path shares no clock path with
+the slice's clock pin, so 5% on-chip variation on the top's insertion delay moves it early
+at FF (529.4 ps to the reference register against 470.2 ps to the slice pin in run t23).
+The same pins feed the slice's header decode, whose setup leaves the top no room for delay
+cells, so the slice takes the hold on its own branches into the beat entries.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
@@ -441,8 +450,8 @@ between a slice and the strip registers get half the period each way.
      - Budget (ps)
      - Derivation
    * - ``rx_*`` inputs
-     - 420
-     - top's 340 plus 80 of top wiring and guard
+     - 420, and -50 early
+     - top's 340 plus 80 of top wiring and guard; 50 of on-chip variation early
    * - ``rx_tready``
      - 440
      - top's 340 plus 100 of clamp, guard and wiring
