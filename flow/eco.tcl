@@ -69,7 +69,11 @@ if {$repair} {
   global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_3_congestion.rpt
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap -setup_margin $setup_margin
+  # On a second round's global routes, setup repair stopped once with RSZ-0074 (a net's
+  # route that reached one of its two pins), and the edits after it still serve
+  if {[catch {repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap -setup_margin $setup_margin} message]} {
+    utl::warn FLW 66 "setup repair stopped: $message"
+  }
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
     utl::warn FLW 65 "hold repair stopped: $message"
   }
