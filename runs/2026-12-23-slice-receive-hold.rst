@@ -164,7 +164,20 @@ failed: slack, electrical, record``:
 The slew pins lie on nets that the second round changed, such as ``net8017`` (``wire8025``,
 a BUFx16f with 45 loads), which that round's session timed without their routes. The
 ``desc_ready`` path runs through an incrementer's chain of eight OR3 gates and a hold buffer
-(``hold8289``, 19.8 ps). x3e4 runs three rounds.
+(``hold8289``, 19.8 ps).
+
+x3e4 ran a third round. Its setup repair stopped on the same RSZ-0074 at ``_43191_/Y``, a
+gate of that incrementer's chain, as the second round's had, so in both rounds the only
+setup work was the later repair by sizing, swaps and threshold voltage. The third round
+then moved seven buffers and added two repeaters on near-critical output paths, changed 11
+cells and routed 226 nets, and the flow's extraction of its routes read -13.3 ps at
+``pbw_data[217]`` against -6.3 ps after the second round::
+
+  [INFO FLW-0090] long wires on paths under 15 ps: 7 buffers moved, 2 repeaters added
+  pbw_data[217] (output)                603.06  616.38  -13.32 (VIOLATED)
+
+The slice therefore keeps two rounds. With rounds, each round's buffer moves rest on the
+same optimistic session as the first's, and a round can lose what the one before gained.
 
 Not done
 --------

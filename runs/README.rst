@@ -803,3 +803,13 @@ linked in the last column.
      - 34,510 routed
      - 78.7%
      - `make signoff, run t24 <2026-12-23-make-signoff-t24.rst>`_
+   * - x3e4
+     - as x2
+     - x3e3 with a third ECO round (setup repair stopped on RSZ-0074 again; 7 buffer moves, 2 repeaters)
+     - -13.3 routed (flow's extraction; pbw_data[217])
+     - \-
+     - \-
+     - hold +8.0 ps
+     - 11 cells changed in round 3
+     - \-
+     - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
