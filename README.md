@@ -25,46 +25,46 @@ The design is not signed off. The RTL was frozen at d91b4d3. One change came aft
 beat store with two fixed entries (c9c1314), for the slice's setup miss from `pbw_ready`
 in run e2; later RTL changes still need a reason from a report, a review or a failing test.
 
-The slice was built from that RTL to GDS (run b4), and targeted ECOs on its routed
-database followed. With the ECO of trial x2, its whole `signoff` run ends
-`SIGNOFF PASS ifd_slice: 27 passed` (setup +1.0 ps, hold +6.8 ps). Its hand-off views are
-built by `make views`.
+The slice was built from that RTL to GDS (run b4, 0253c62), and ECOs on its routed database
+followed. With the ECO of trial x2 (5033213), its whole `signoff` run ends
+`SIGNOFF PASS ifd_slice: 27 passed` (setup +1.0 ps, hold +6.8 ps). The top cannot repair
+hold at the slices' receive inputs, so the slice now gives those inputs a hold budget of
+-50 ps and takes the hold inside (trials x3, merged at aa42652). Its ECO works by rules in
+two rounds: each SRAM on a clock buffer of its own, twins for buffers of many loads on
+failing paths, and buffer moves on long wires. Trial x3e3 ends `SIGNOFF FAIL` with 25
+checks passing: setup -9.6 ps at one register and -1.1 ps at one output, 12 pins up to
+5.6 ps over the slew limit, and `record`; hold (+8.1 ps), clock-pin slew and port skew pass
+(record Slice receive hold budget). The slice's hand-off views are built by `make views`.
 
-`make signoff` has run once, at 8fe4e51 on 12 threads (run t23, record make signoff and
-top run t23). It built the slice of trial x1, which ended `SIGNOFF OPEN` on two setup
-misses that x2 then closed, and the top on x1's views. The top routed without a marker in
-66 minutes and its whole `signoff` run ends `SIGNOFF FAIL`. 21 checks pass, and routing and
-LVS fail only on their emptied pending rows, now removed. DRC fails on 300 M5 bends in the
-rails' via stacks (the grid now puts a rectangle over each, not yet routed), and IR drop (`VDD_AO`
-5.19%, `VSS` 4.26%, `VDD_SW` 3.62% against 2.0%), setup (-103.7 ps) and hold (-28.3 ps),
-port skew, slew, port buffers and levels are open. The scan flush, four-state and
-isolation simulations, floorplan, UPF and measure checks pass, and flat timing is open.
-`make signoff` ran a second time at c477b6d on 11 threads (run t24, record make signoff,
-run t24), on the slice of x2 with port buffers on every slice-driven port, repair on the
-extracted routes and delay links for the early port registers. Its top routed clean and
-read -76.2 ps before its ECO, against -105.7 ps in t23. The ECO's detailed route stopped
-three times on a pin without access and started again each time, so the run was stopped
-there, and it has no sign-off figure in this table. Hold at the slices'
-receive inputs cannot be repaired at the top, and trials x3a to x3d give the slice a
-receive hold budget of -50 ps for it. They meet that budget but miss setup, hold and clock
-slew on the slice's named ECO edits, which were written for x2's layout (record Slice
-receive hold budget). Every open item stands in `signoff/pending` with its figure.
+`make signoff` ran at 8fe4e51 (run t23) and at c477b6d (run t24, record make signoff,
+run t24). t24's top routed clean and read -76.2 ps before its ECO. Its ECO's partial route
+stopped three times on pins without access, and with every net routed again it ended clean
+in 71 minutes (t24e). t24e's repair, however, read the neighbour bus's legs without
+parasitics, a naming fault fixed since, and put hold buffers on them (-229.6 ps), so its
+database was set aside. t24's routes signed off without the ECO (trial t24r) end
+`SIGNOFF FAIL` with 23 checks passing. DRC passes now, and setup (-76.2 ps), hold at the
+receive inputs (-24.6 ps), port skew (45.1 ps), slew (361 pins, worst at the end of the
+bus's unrepeated 205 um east leg), 7 ports without a buffer, IR drop and `levels` are open.
+t24r had no slice power, so its IR drop is left out of the table. The scan flush,
+four-state and isolation simulations, floorplan, UPF and measure checks passed in t23, and
+flat timing was open. Every open item stands in `signoff/pending` with its figure. The top
+has not been built on the slice of x3 yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
 | Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run b4 |
 | Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run b4 |
-| Slice setup / hold slack, signoff at SS / FF | at least 0 | +1.0 ps / +6.8 ps; -0.7 and -18.0 ps in trial x1 and run t23 | `signoff` on the slice, trial x2 |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | +1.0 ps / +6.8 ps (x2); -9.6 ps / +8.1 ps with the receive hold budget (open) | `signoff` on the slice, trials x2 and x3e3 |
 | Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run b4 |
-| Slice clock-pin slew at TT | at most 60 ps | passes; 72.0 ps on 16 pins in run b4 | `signoff` on the slice, trial x1 |
-| Slice signal slew | at most 320 ps | passes; 1 pin at 335.9 ps in run b4 | `signoff` on the slice, trial x1 |
+| Slice clock-pin slew at TT | at most 60 ps | passes; 72.0 ps on 16 pins in run b4 | `signoff` on the slice, trials x1 to x3e3 |
+| Slice signal slew | at most 320 ps | passes in x2; 12 pins up to 325.6 ps at SS in x3e3 (open) | `signoff` on the slice, trials x2 and x3e3 |
 | Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.164% on VDD, 0.157% on VSS, 54.6 mW | `signoff` on the slice, run b4 |
 | Slice placed instances | about 26,000 | 26,749 placed, 29,533 routed | run b4 |
 | Slice utilization | 53% | 52.6% placed, 54.8% routed | run b4, `make check-floorplan` |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -103.7 / -94.0 / +1,920.0 ps, no repair after the global routes (open); -61.5 ps func on the ECO's extraction with repair, not routed (trial t23e) | `signoff` on run t23 |
-| Top hold slack, worst of SS and FF | at least 0 | -28.3 ps at FF on 770 endpoints at the slices' receive inputs (open) | `signoff` on run t23 |
-| Top own instances | about 13,500, at most 27,000 | 24,386 placed, 29,691 after the tree, 31,574 routed (open) | run t23 |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -76.2 / -67.1 ps / passes, output -37.9 ps at `nb_out[75]`, before the ECO (open); t23 read -103.7 / -94.0 / +1,920.0 ps | `signoff` on trial t24r (routes of c477b6d) |
+| Top hold slack, worst of SS and FF | at least 0 | -24.6 ps at FF on 46 endpoints at the slices' receive inputs (open) | `signoff` on trial t24r |
+| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open) | run t24 |
 | SLVT share, slice / top | at most 32% | 15.7% / 8.8% | `make measure` in `make signoff`, run t23 |
 | Clock latency and skew at SS, slice / top | reported | 172.9 to 303.7 ps, skew 105.1 ps / 692.6 to 898.2 ps, skew 117.8 ps | `make measure` in `make signoff`, run t23 |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20 (the slice with its configuration bench) | `.ci/run` at 0253c62 |
@@ -73,8 +73,8 @@ receive hold budget). Every open item stands in `signoff/pending` with its figur
 | Flat timing, every mode at SS and FF | no violation | setup -203.9 ps (the configuration broadcast's u_cfg_bcast.held[32] into slice 7), hold -34.7 ps at FF (open) | `make flat-timing` in `make signoff`, run t23 |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` in `make signoff`, run t23 |
 | Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 |
-| Top detailed routing | no marker | 0 after 9 passes (66 min on 12 threads); routing passes at sign-off | run t23 |
-| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 5.19%, VSS 4.26%, VDD_SW 3.62%; DRC 300 markers of M5.AUX.3 (M5 bends in the rails' via stacks); LVS passes; port skew 67.6 ps against 42.0 ps; slew over 320 ps on 361 pins, 1,174 ports without a buffer (open) | `signoff` on run t23 |
+| Top detailed routing | no marker | 0 after 14 passes (131 min on 11 threads); the ECO's whole route 0 in 71 min; routing passes at sign-off | run t24, trials t24e and t24r |
+| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 5.19%, VSS 4.26%, VDD_SW 3.62% (t23, open); DRC and LVS pass; port skew 45.1 ps against 42.0 ps; slew over 320 ps on 361 pins, 7 ports without a buffer (t24r, open) | `signoff` on run t23 and trial t24r |
 
 The run table in `runs/` lists every run that decided something, each with its record.
 Figures of the top rest on the slice's Liberty views and on the flow's own parasitics
@@ -110,7 +110,7 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 ## Use
 
 The test command is `.ci/run` (9 min 27 s on 15 cores from a clean checkout at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
-beside a global route of the top; 15 min 16 s at b9465cc beside detailed routing). It runs
+beside a global route of the top; 15 min 16 s at b9465cc beside detailed routing; 8 min 54 s at aa42652 beside a slice ECO on 4 threads). It runs
 `signoff` for lock, design, bench, coverage and mutants at both levels, side by side, the
 four-state simulations, the slice from RTL through placement
 (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches
