@@ -53,28 +53,28 @@ has not been built on the slice of x3 yet.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
-| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run b4 |
-| Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run b4 |
-| Slice setup / hold slack, signoff at SS / FF | at least 0 | +1.0 ps / +6.8 ps (x2); -9.6 ps / +8.1 ps with the receive hold budget (open) | `signoff` on the slice, trials x2 and x3e3 |
-| Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run b4 |
-| Slice clock-pin slew at TT | at most 60 ps | passes; 72.0 ps on 16 pins in run b4 | `signoff` on the slice, trials x1 to x3e3 |
-| Slice signal slew | at most 320 ps | passes in x2; 12 pins up to 325.6 ps at SS in x3e3 (open) | `signoff` on the slice, trials x2 and x3e3 |
-| Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.164% on VDD, 0.157% on VSS, 54.6 mW | `signoff` on the slice, run b4 |
-| Slice placed instances | about 26,000 | 26,749 placed, 29,533 routed | run b4 |
-| Slice utilization | 53% | 52.6% placed, 54.8% routed | run b4, `make check-floorplan` |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -76.2 / -67.1 ps / passes, output -37.9 ps at `nb_out[75]`, before the ECO (open); t23 read -103.7 / -94.0 / +1,920.0 ps | `signoff` on trial t24r (routes of c477b6d) |
-| Top hold slack, worst of SS and FF | at least 0 | -24.6 ps at FF on 46 endpoints at the slices' receive inputs (open) | `signoff` on trial t24r |
-| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open) | run t24 |
-| SLVT share, slice / top | at most 32% | 15.7% / 8.8% | `make measure` in `make signoff`, run t23 |
-| Clock latency and skew at SS, slice / top | reported | 172.9 to 303.7 ps, skew 105.1 ps / 692.6 to 898.2 ps, skew 117.8 ps | `make measure` in `make signoff`, run t23 |
+| Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run b4 (0253c62) |
+| Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run b4 (0253c62) |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | +1.0 ps / +6.8 ps (x2); -9.6 ps / +8.1 ps with the receive hold budget (open) | `signoff` on the slice, trials x2 (5033213) and x3e3 (c5d98c9) |
+| Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run b4 (0253c62) |
+| Slice clock-pin slew at TT | at most 60 ps | passes; 72.0 ps on 16 pins in run b4 (0253c62) | `signoff` on the slice, trials x1 (de30653) to x3e3 (c5d98c9) |
+| Slice signal slew | at most 320 ps | passes in x2; 12 pins up to 325.6 ps at SS in x3e3 (open) | `signoff` on the slice, trials x2 (5033213) and x3e3 (c5d98c9) |
+| Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.164% on VDD, 0.157% on VSS, 54.6 mW | `signoff` on the slice, run b4 (0253c62) |
+| Slice placed instances | about 26,000 | 26,749 placed, 29,533 routed | run b4 (0253c62) |
+| Slice utilization | 53% | 52.6% placed, 54.8% routed | run b4 (0253c62), `make check-floorplan` |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -76.2 / -67.1 ps / passes, output -37.9 ps at `nb_out[75]`, before the ECO (open); t23 read -103.7 / -94.0 / +1,920.0 ps | `signoff` on trial t24r (routes of c477b6d, finished at 4ad4b87) |
+| Top hold slack, worst of SS and FF | at least 0 | -24.6 ps at FF on 46 endpoints at the slices' receive inputs (open) | `signoff` on trial t24r (routes of c477b6d) |
+| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open) | run t24 (c477b6d) |
+| SLVT share, slice / top | at most 32% | 15.7% / 8.8% | `make measure` in `make signoff`, run t23 (8fe4e51) |
+| Clock latency and skew at SS, slice / top | reported | 172.9 to 303.7 ps, skew 105.1 ps / 692.6 to 898.2 ps, skew 117.8 ps | `make measure` in `make signoff`, run t23 (8fe4e51) |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20 (the slice with its configuration bench) | `.ci/run` at 0253c62 |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 0253c62 |
-| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 |
-| Flat timing, every mode at SS and FF | no violation | setup -203.9 ps (the configuration broadcast's u_cfg_bcast.held[32] into slice 7), hold -34.7 ps at FF (open) | `make flat-timing` in `make signoff`, run t23 |
-| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` in `make signoff`, run t23 |
-| Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 |
-| Top detailed routing | no marker | 0 after 14 passes (131 min on 11 threads); the ECO's whole route 0 in 71 min; routing passes at sign-off | run t24, trials t24e and t24r |
-| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 5.19%, VSS 4.26%, VDD_SW 3.62% (t23, open); DRC and LVS pass; port skew 45.1 ps against 42.0 ps; slew over 320 ps on 361 pins, 7 ports without a buffer (t24r, open) | `signoff` on run t23 and trial t24r |
+| Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 (8fe4e51) |
+| Flat timing, every mode at SS and FF | no violation | setup -203.9 ps (the configuration broadcast's u_cfg_bcast.held[32] into slice 7), hold -34.7 ps at FF (open) | `make flat-timing` in `make signoff`, run t23 (8fe4e51) |
+| Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 | `make isolation` in `make signoff`, run t23 (8fe4e51) |
+| Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 (8fe4e51) |
+| Top detailed routing | no marker | 0 after 14 passes (131 min on 11 threads); the ECO's whole route 0 in 71 min; routing passes at sign-off | run t24 (c477b6d), trials t24e (4ad4b87) and t24r |
+| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 5.19%, VSS 4.26%, VDD_SW 3.62% (t23, open); DRC and LVS pass; port skew 45.1 ps against 42.0 ps; slew over 320 ps on 361 pins, 7 ports without a buffer (t24r, open) | `signoff` on run t23 (8fe4e51) and trial t24r |
 
 The run table in `runs/` lists every run that decided something, each with its record.
 Figures of the top rest on the slice's Liberty views and on the flow's own parasitics
