@@ -28,14 +28,10 @@ if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 
-# write_timing_model adds the clock port's driving cell to every arc (25 ps on
-# this kit), so the mode's constraints are read with no driving cell on that port.
-rename set_driving_cell set_driving_cell_on_ports
-proc set_driving_cell {args} {
-  global clock_port
-  set ports [delete_from_list [lindex $args end] [get_ports $clock_port]]
-  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
-}
+# write_timing_model adds a port's driving cell to its arcs (25 ps on this kit at the clock
+# port), so the mode's constraints are read with no driving cell at all. The top drives
+# each pin with its own cells.
+proc set_driving_cell {args} {}
 read_mode_sdc [lindex $modes 0]
 
 set_layers
