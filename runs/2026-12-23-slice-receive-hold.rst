@@ -179,9 +179,21 @@ cells and routed 226 nets, and the flow's extraction of its routes read -13.3 ps
 The slice therefore keeps two rounds. With rounds, each round's buffer moves rest on the
 same optimistic session as the first's, and a round can lose what the one before gained.
 
+Run x3f: the slice of main
+--------------------------
+
+With two rounds committed (5903855), x3's routed database was copied into the main build
+folder and its ECO stage, finish and a whole sign-off run were made again there on 4
+threads. Both rounds repeated x3e3's exactly (383 and 46 cells changed, -33.65 and -6.31 ps
+in the flow), and sign-off gave x3e3's figures to the last digit: ``SIGNOFF FAIL ifd_slice
+(not signed off): 25 passed; failed: slack, electrical, record``. This is the slice on which
+the top is built next, and its three misses now stand in the pending list. The run read the
+pending list before those rows were added, so it ends FAIL rather than OPEN.
+
 Not done
 --------
 
-x3 is not signed off and is not merged. The next round rewrites the ECO's other named edits
-so that they find their cells by query, and works on the read pointer's output paths. The top has not been
-built on x3's views.
+The slice of x3 is not signed off. The ``desc_ready`` path needs its hold buffer out or the
+incrementer's chain shortened, and the 12 slew pins lie on nets that the second round
+changed, whose slew the flow's own session does not report as sign-off does; the cause of
+that difference was not found. The top has not yet been routed on x3's views.

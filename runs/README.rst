@@ -813,3 +813,13 @@ linked in the last column.
      - 11 cells changed in round 3
      - \-
      - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
+   * - x3f
+     - as x2
+     - x3e3 again in the main build folder at 5903855 (two ECO rounds), 4 threads; whole ``signoff``
+     - sign-off -9.6 (output -1.1)
+     - -10.7 with the output
+     - \-
+     - hold +8.1 ps at FF; clocks, DRC, LVS, IR pass; 12 slew pins at SS; SIGNOFF FAIL (slack, electrical, record)
+     - 31,218 routed
+     - 55.7%
+     - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
