@@ -190,6 +190,11 @@ in the flow), and sign-off gave x3e3's figures to the last digit: ``SIGNOFF FAIL
 the top is built next, and its three misses now stand in the pending list. The run read the
 pending list before those rows were added, so it ends FAIL rather than OPEN.
 
+Its fast view, now written with no driving cell on any port, asks 52.6 ps (rise) and
+56.6 ps (fall) of hold at ``rx_tdata[100]``, against 81.8 ps and 92.4 ps in x2's view
+written the same way. t24r missed hold at that pin by 24.6 ps at the top, so the budget
+should cover it, but no top has been timed on this view yet.
+
 Not done
 --------
 
