@@ -823,3 +823,13 @@ linked in the last column.
      - 31,218 routed
      - 55.7%
      - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
+   * - t25
+     - as t16
+     - top of 5bd92bc on run x3f's views, 11 threads, through the clock tree (stopped there by plan)
+     - +4.1 placed, -1.8 tree
+     - -7.2 tree
+     - +2,123.3 tree
+     - hold -9.3 ps after the tree (t24: -23.9)
+     - 25,195 placed, 26,992 tree
+     - 78.2%
+     - `Top run t25 on the slice of x3 <2026-12-23-top-t25-on-x3.rst>`_
