@@ -33,11 +33,12 @@ After the tree the slices' registers were aligned with the top's by 128 links::
      - -23.9 ps
      - -9.3 ps (func and swoff), -2.2 ps (shift)
 
-The tree stage's hold repair put about 4,650 fewer cells into the top than in t24, which
-fits the slice's view asking about 30 ps less hold at the receive inputs (record Slice
+The tree stage added 1,797 cells, against 6,363 in t24. Most of the tree stage's additions
+are its hold repair, so this fits the slice's view asking about 30 ps less hold at the
+receive inputs (record Slice
 receive hold budget). The count after the tree is under the limit of 27,000 for the first
 time, before the repair on the global routes and the ECO add theirs. The placed top is
 ``runs/top_place_t25.png``.
 
-Not done: global and detailed routing, the ECO, the GDS and sign-off of t25. Where the
-4,650 cells were saved was not counted by name.
+Not done: global and detailed routing, the ECO, the GDS and sign-off of t25. The cells that the
+tree stage added were not counted by name.
