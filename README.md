@@ -47,8 +47,11 @@ receive inputs (-24.6 ps), port skew (45.1 ps), slew (361 pins, worst at the end
 bus's unrepeated 205 um east leg), 7 ports without a buffer, IR drop and `levels` are open.
 t24r had no slice power, so its IR drop is left out of the table. The scan flush,
 four-state and isolation simulations, floorplan, UPF and measure checks passed in t23, and
-flat timing was open. Every open item stands in `signoff/pending` with its figure. The top
-has not been built on the slice of x3 yet.
+flat timing was open. Every open item stands in `signoff/pending` with its figure. Run t25
+builds the top on the slice of x3 (run x3f, which repeats x3e3 in the main build folder).
+It has reached the clock tree: 26,992 cells after the tree against 31,647 in t24, and hold
+-9.3 ps against -23.9 ps (record Top run t25 on the slice of x3). Its routing, ECO and
+sign-off come next.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,7 +67,7 @@ has not been built on the slice of x3 yet.
 | Slice utilization | 53% | 52.6% placed, 54.8% routed | run b4 (0253c62), `make check-floorplan` |
 | Top setup slack at SS, func / swoff / shift | at least 0 | -76.2 / -67.1 ps / passes, output -37.9 ps at `nb_out[75]`, before the ECO (open); t23 read -103.7 / -94.0 / +1,920.0 ps | `signoff` on trial t24r (routes of c477b6d, finished at 4ad4b87) |
 | Top hold slack, worst of SS and FF | at least 0 | -24.6 ps at FF on 46 endpoints at the slices' receive inputs (open) | `signoff` on trial t24r (routes of c477b6d) |
-| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open) | run t24 (c477b6d) |
+| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3 | run t24 (c477b6d), run t25 (5bd92bc) |
 | SLVT share, slice / top | at most 32% | 15.7% / 8.8% | `make measure` in `make signoff`, run t23 (8fe4e51) |
 | Clock latency and skew at SS, slice / top | reported | 172.9 to 303.7 ps, skew 105.1 ps / 692.6 to 898.2 ps, skew 117.8 ps | `make measure` in `make signoff`, run t23 (8fe4e51) |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20 (the slice with its configuration bench) | `.ci/run` at 0253c62 |
