@@ -176,8 +176,14 @@ cells and routed 226 nets, and the flow's extraction of its routes read -13.3 ps
   [INFO FLW-0090] long wires on paths under 15 ps: 7 buffers moved, 2 repeaters added
   pbw_data[217] (output)                603.06  616.38  -13.32 (VIOLATED)
 
-The slice therefore keeps two rounds. With rounds, each round's buffer moves rest on the
-same optimistic session as the first's, and a round can lose what the one before gained.
+Its whole sign-off run, which ended after that choice was made, reads less than the flow:
+``SIGNOFF FAIL ifd_slice (not signed off): 25 passed; failed: slack, electrical``, with
+setup -6.8 ps at ``u_desc.packet_number[17]``, output setup -8.6 ps at ``pbw_data[217]``
+(3 endpoints), and slew over the limit only at FF (7 pins, worst 322.2 ps). Against x3e3 it
+gains inside and on slew and loses at the outputs, and neither passes. The slice keeps two
+rounds, which the main build folder and run t25 rest on. With rounds, each round's buffer
+moves rest on the same optimistic session as the first's, and a round can lose what the one
+before gained.
 
 Run x3f: the slice of main
 --------------------------

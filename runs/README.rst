@@ -806,10 +806,10 @@ linked in the last column.
    * - x3e4
      - as x2
      - x3e3 with a third ECO round (setup repair stopped on RSZ-0074 again; 7 buffer moves, 2 repeaters)
-     - -13.3 routed (flow's extraction; pbw_data[217])
+     - -13.3 routed (flow's extraction; pbw_data[217]); sign-off -6.8 (output -8.6)
+     - -15.9 sign-off with the outputs
      - \-
-     - \-
-     - hold +8.0 ps
+     - hold +8.0 ps; slew over the limit at FF only (7 pins, 322.2 ps); SIGNOFF FAIL (slack, electrical)
      - 11 cells changed in round 3
      - \-
      - `Slice receive hold budget <2026-12-23-slice-receive-hold.rst>`_
