@@ -105,7 +105,8 @@ route-stage:
 # Repair on the extracted routes, with the block's own edits in its eco.tcl
 eco-stage:
 	@STAGE_LOG=$(call LOG,5_3_eco) $(RUN) eco $(BUILD)/5_3_eco.odb "$(SETTINGS)" \
-	  $(BUILD)/5_route.odb flow/eco.tcl flow/eco_threshold.tcl flow/extract.tcl $(BLOCK_DIR)/eco.tcl $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
+	  $(BUILD)/5_route.odb flow/eco.tcl flow/eco_threshold.tcl flow/extract.tcl $(BLOCK_DIR)/eco.tcl \
+	  $(wildcard $(BLOCK_DIR)/eco_global_route.tcl) $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
 	  $(OPENROAD) flow/eco.tcl
 	@$(MAKE) --no-print-directory report DB=5_3_eco
 

@@ -132,7 +132,15 @@ if {$repair} {
 
   # The incremental router needs the global routes in the session, so they are made again
   # from the same placement first
-  global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_3_congestion.rpt
+  set layer_assignment {}
+  if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+    set layer_assignment -resistance_aware
+  }
+  if {[file exists $::env(BLOCK_DIR)/eco_global_route.tcl]} {
+    source $::env(BLOCK_DIR)/eco_global_route.tcl
+  }
+  global_route -congestion_iterations 50 {*}$layer_assignment \
+    -congestion_report_file $build/reports/5_3_congestion.rpt
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   split_slow_nets $eco_slew_margin

@@ -1,0 +1,24 @@
+# ifd_top global-route settings for the ECO's routes
+
+# South margin
+# On the global routes of run t27, 251 of the bus's 1,536 leg wires left their M6 row in a
+# channel, ran along the margin under the slices on M2 and climbed back in the next
+# channel, with up to 880 ps of slew at the far repeater. Over a slice M6 is the only
+# horizontal layer, and the router's congestion cost there outweighed a detour of up to
+# 110 um. Taking four fifths of M2 and M4 in the margin out of the global router's count
+# left 80 legs with less than 50 um on M6, and no overflow.
+set block [ord::get_db_block]
+set margin_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bottom [expr {double([[$inst getBBox] yMin]) / [$block getDbUnitsPerMicron]}]
+    if {$margin_top eq "" || $bottom < $margin_top} {
+      set margin_top $bottom
+    }
+  }
+}
+set die_right [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
+foreach layer {M2 M4} {
+  set_global_routing_region_adjustment [list 0 0 $die_right $margin_top] -layer $layer -adjustment 0.8
+}
+utl::info FLW 100 "M2 and M4 below $margin_top um held at a fifth of their capacity"
