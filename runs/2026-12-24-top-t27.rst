@@ -55,8 +55,66 @@ limit at SS, the worst about 880 ps, on the bus's legs as in t26.
 The detailed route was killed by the kernel twice, both times near 22 GB at 80% of a pass,
 while the slice's ECO trials and then the slice's ECO ran beside it. The machine has 47 GB,
 and the top's route with one slice ECO session (about 14 GB, plus its extraction) and one
-more session of either kind does not fit. The route was not started a third time, because
-its passes, its ECO and the top's sign-off would not have ended within this round.
+more session of either kind does not fit.
+
+Detailed route
+--------------
+
+The third start, ``make top-route THREADS=11`` on the same global routes with nothing heavy
+beside it, ended after 4,410 s (peak 23.1 GB) with one marker, an M6 spacing between
+``VDD_AO`` and a clock net at the strip's north edge::
+
+  [INFO DRT-0267] cpu time = 09:23:52, elapsed time = 01:12:26, memory = 18008.90 (MB), peak = 23130.40 (MB)
+  [INFO FLW-0063] detailed routing left 1 violations
+
+The ECO's own extraction of these routes reads setup -80.9 ps (TNS -2,051.0 ps) and hold
+-16.7 ps.
+
+Bus legs in the south margin
+----------------------------
+
+The 232 slew pins of the global routes are the bus's far repeaters and east port buffers.
+The legs' global routes show the cause. A leg that should run straight along its M6 row
+instead drops through M3 in the channel, runs along the 6 um margin under the slices on M2,
+and climbs back in the next channel. Bit 197 of the middle leg, at y = 56.4 um, has a
+route of 314.6 um for a span of 200 um, and its detailed route follows it::
+
+  [INFO GRT-0240] Net nb_middle_buffer_197_out detailed route wire length: 308.07um
+          Layer M2   : 199.24um
+          Layer M3   : 108.83um
+
+M2 has about four times M6's resistance, so the repeater's input reads 879.8 ps of slew on
+the global routes, where t26's record had blamed the repeater spacing. Of the 1,536 leg
+wires, 251 have less than 50 um on M6. The west leg's last hop behaves the same: bit 43's
+wire from the BUFx2 repeater to stage 1 is 95 um of M2, and it is the worst setup path of
+the routed top (-74.3 ps at ``u_nb_pipe.stage1[43]``). Over a slice M6 is the only
+horizontal layer, and its use there is one to four wires a global-routing cell (0.57 um, 8.9
+M6 tracks) along the bus. The router seems to have taken the margin on its congestion cost
+rather than for want of tracks. The capacity that it counts over the slices was not read.
+
+A global route of t27's database with M2 and M4 held at a fifth of their capacity below
+the slices (``set_global_routing_region_adjustment``, trial on 3 threads, 7 minutes) left
+80 legs with less than 50 um on M6 and no overflow. Holding the margin at 0.95 gave 86. The
+top's ECO now routes every net again from such a global route, resistance-aware as the
+global route stage is (2f37045, ``flow/ifd_top/eco_global_route.tcl``), since until then
+its global route used the router's default layer assignment.
+
+ECO
+---
+
+The ECO (``make top-finish THREADS=11``, on x6's final views) read the routes as above.
+Its repair put 86 buffers on slew misses and resized 448 cells for setup, which ended at
+-74.3 ps on the west leg's stage 1 input, a do-not-touch wire that only new routes can mend.
+Hold repair added 357 buffers and stopped at -19.8 ps (``u_slice3/pbw_ready``, RSZ-0064).
+The port registers' leaves took 18 delay links::
+
+  [INFO FLW-0095] round 0: port registers from 788.4 to 851.8 ps at SS, mean of the registers 841.5 ps
+  [INFO FLW-0095] round 2: port registers from 815.6 to 859.9 ps at SS, mean of the registers 853.1 ps
+  [INFO FLW-0074] 756 cells added, resized or moved, every signal net routed again (34695 wires removed)
+
+Its detailed route went from 12,405 markers after the first pass to 27 in its latest passes,
+and had not ended when this record was written. Its timing on the new routes, the finish,
+and the top's sign-off are not known yet.
 
 The top's open items are those of t26 and stand in ``signoff/pending``. Nothing of the top
 was judged by ``signoff`` in this run.
