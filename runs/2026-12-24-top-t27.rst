@@ -112,9 +112,51 @@ The port registers' leaves took 18 delay links::
   [INFO FLW-0095] round 2: port registers from 815.6 to 859.9 ps at SS, mean of the registers 853.1 ps
   [INFO FLW-0074] 756 cells added, resized or moved, every signal net routed again (34695 wires removed)
 
-Its detailed route went from 12,405 markers after the first pass to 27 in its latest passes,
-and had not ended when this record was written. Its timing on the new routes, the finish,
-and the top's sign-off are not known yet.
+Its detailed route went from 12,405 markers after the first pass to none, and the routed
+result is far worse than its input::
+
+  [INFO FLW-0063] detailed routing left 0 violations
+  func: placed_cells 30036 ... setup_wns_ps -298.5 setup_tns_ps -2373.2 hold_wns_ps -29.1 ... slew_violators_SS 223 slew_slack_SS_ps -596.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func at SS (hold at FF)
+     - Routes before the ECO
+     - After the ECO
+   * - Setup WNS / TNS
+     - -80.9 ps / -2,051.0 ps
+     - -298.5 ps / -2,373.2 ps
+   * - Hold WNS
+     - -16.7 ps
+     - -29.1 ps
+   * - Pins over the slew limit at SS
+     - 232 (global routes)
+     - 223
+   * - Cells
+     - 29,483
+     - 30,036
+
+Two things went wrong, and both show in the databases.
+
+- The margin hold had no effect. Bit 197's middle leg has exactly the wires that it had
+  before the ECO (308.07 um, 199.24 um of them on M2), and so has bit 43's west hop. The
+  ECO's first ``global_route`` printed no line at all. On a database with detailed routes
+  it appears to take those routes as its global routes and route nothing, so the region
+  adjustment and the resistance-aware assignment of 2f37045 never acted, and every net was
+  routed again along its old paths.
+- The hold repair ruined the credit inputs. The worst path, ``eng7_credit`` to
+  ``u_desc_xbar.g_link[7].credits[1]``, now runs through three new BUFx2 hold buffers
+  40 um apart along the strip (x = 517, 477 and 437 um), each with 20 to 24 fF of wire and
+  up to 200 ps of slew. The repair judged those new nets on its own estimates, as in run
+  t24e (-229.6 ps).
+
+The finished top is ``runs/top_route_t27.png``, with only M2 shown: the red line along the
+south margin under slices 2 to 7 is the legs' detour.
+
+So the top's ECO, as it stands, makes the routed top worse, and the margin must be held in
+a global route that really routes the legs: the global route stage of a new top run, or
+the ECO after the legs' wires have been removed.
 
 The top's open items are those of t26 and stand in ``signoff/pending``. Nothing of the top
 was judged by ``signoff`` in this run.

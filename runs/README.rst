@@ -895,12 +895,12 @@ linked in the last column.
      - `Slice run x6 <2026-12-24-slice-x6.rst>`_
    * - t27
      - 327eee4
-     - top on x6's early views, 11 threads, through the detailed route (killed twice for memory, then run alone); ECO on x6's final views started
-     - +0.2 placed, -8.4 tree, -30.0 grt, -80.9 routed (ECO's extraction)
-     - -230.6 grt, -2,051.0 routed
-     - +1,483.8 grt
-     - hold -18.0 ps grt, -16.7 ps routed; no overflow; 855 slew and 890 hold buffers on the global routes; 232 slew pins, up to about 880 ps on the bus; 1 router marker
-     - 25,319 placed, 27,191 tree, 29,483 grt
+     - top on x6's early views, 11 threads, to GDS (detailed route killed twice for memory, then run alone); ECO on x6's final views
+     - +0.2 placed, -8.4 tree, -30.0 grt, -80.9 routed, -298.5 after the ECO
+     - -230.6 grt, -2,051.0 routed, -2,373.2 after the ECO
+     - +1,483.8 grt, +1,502.5 after the ECO
+     - hold -18.0 ps grt, -16.7 ps routed, -29.1 ps after the ECO; no overflow; 232 slew pins on the global routes, 223 after the ECO (up to 596 ps over, on the bus); 1 router marker, none after the ECO
+     - 25,319 placed, 27,191 tree, 29,483 grt, 30,036 after the ECO
      - 78.5%
      - `Top run t27 on the slice of x6 <2026-12-24-top-t27.rst>`_
 
@@ -1001,8 +1001,8 @@ machine with two four-thread top trials, so those stages are slower than t25's.
      - 405 s
      - 54 min
      - 74 min (killed twice beside slice runs)
-     - not ended
-     - \-
+     - 82 min
+     - 329 s
 
 Runs x6 and t27 ran on a machine about three times faster than x5's, so their times are
 not comparable with the rows above them. x6 took 114 minutes from synthesis to GDS, and its

@@ -59,9 +59,10 @@ bus's west leg, hold -18.0 ps, and 232 pins over the slew limit on the bus's leg
 Top run t27). Its detailed route, run alone, ended with one marker in 74 minutes, and the
 flow's extraction of it reads setup -80.9 ps and hold -16.7 ps. The bus's slew misses come
 from 251 legs that the global router sent along the south margin on M2. The top's ECO
-(2f37045) therefore holds the margin's M2 and M4 at a fifth when it routes every net again.
-That ECO had not ended when this was written, so no top of the current RTL has been judged
-by `signoff`. Every open item of the top stands in `signoff/pending` with its figure.
+(2f37045) holds the margin's M2 and M4 at a fifth for its global route, but on a routed
+database that route keeps the old wires, so no leg moved. The ECO's hold buffers then
+took the credit inputs to -298.5 ps, with hold at -29.1 ps and 223 slew pins (record Top
+run t27). Every open item of the top stands in `signoff/pending` with its figure.
 
 `make check-upf` reads the full power intent and holds it to the top's synthesized netlist
 of 327eee4: 1,700 clamped outputs of slices 4 to 7 match their strategies, cell, enable
