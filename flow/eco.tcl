@@ -124,14 +124,32 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+proc remove_signal_wires {block} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # Repair unless the block's setup turns it off, in which case the routes stand and are
 # only extracted and reported
 set changed {}
+set route_whole [expr {[info exists eco_route_whole] && $eco_route_whole}]
+set removed 0
 if {$repair} {
   set layouts [net_layouts $block]
 
   # The incremental router needs the global routes in the session, so they are made again
-  # from the same placement first
+  # from the same placement first. On a routed database the router keeps each net's
+  # detailed route and routes nothing (run t27), so a block that routes every net again
+  # drops the signal wires first and gets new global routes under its own settings.
+  if {$route_whole} {
+    set removed [remove_signal_wires $block]
+  }
   set layer_assignment {}
   if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
     set layer_assignment -resistance_aware
@@ -204,21 +222,9 @@ proc route_nets {report} {
   }
 }
 
-proc remove_signal_wires {block} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  return $removed
-}
-
-set route_whole [expr {[info exists eco_route_whole] && $eco_route_whole}]
-if {[llength $changed] && $route_whole} {
+if {$route_whole && ($removed || [llength $changed])} {
   # Every signal net is routed again from the incremental global routes
-  set removed [remove_signal_wires $block]
+  incr removed [remove_signal_wires $block]
   utl::info FLW 74 "[llength $changed] cells added, resized or moved, every signal net routed again ($removed wires removed)"
   route_nets $build/reports/5_3_eco_drc.rpt
   save_stage 5_3_eco

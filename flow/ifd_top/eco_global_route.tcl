@@ -7,8 +7,9 @@
 # horizontal layer, and the router's congestion cost there outweighed a detour of up to
 # 110 um. Taking four fifths of M2 and M4 in the margin out of the global router's count
 # left 80 legs with less than 50 um on M6, and no overflow.
-# On a routed database the ECO's global route keeps the nets' detailed routes, so this
-# acts only on nets without wires. In t27's ECO it moved no leg.
+# It acts only on nets without wires. In t27's ECO, which kept the wires up to its global
+# route, it moved no leg. With every signal wire dropped first, a global route of t27's
+# routes left 77 legs short of M6, and no overflow.
 set block [ord::get_db_block]
 set margin_top ""
 foreach inst [$block getInsts] {
