@@ -154,9 +154,13 @@ Two things went wrong, and both show in the databases.
 The finished top is ``runs/top_route_t27.png``, with only M2 shown: the red line along the
 south margin under slices 2 to 7 is the legs' detour.
 
-So the top's ECO, as it stands, makes the routed top worse, and the margin must be held in
-a global route that really routes the legs: the global route stage of a new top run, or
-the ECO after the legs' wires have been removed.
+So the top's ECO, as it stood, made the routed top worse. Two global routes of t27's routed
+database, each with the margin held, show the first fault and its mend. With the wires
+kept, the router reported no demand at all after 6 seconds and 251 legs stayed short of M6.
+With every signal wire destroyed first, it routed for 10 minutes without overflow and left
+77. The ECO now drops the signal wires before its global route whenever it routes every
+net again (2ee1233). No ECO has run with it yet, and the hold repair's chains of weak
+buffers along the strip are not mended.
 
 The top's open items are those of t26 and stand in ``signoff/pending``. Nothing of the top
 was judged by ``signoff`` in this run.
