@@ -162,5 +162,43 @@ With every signal wire destroyed first, it routed for 10 minutes without overflo
 net again (2ee1233). No ECO has run with it yet, and the hold repair's chains of weak
 buffers along the strip are not mended.
 
-The top's open items are those of t26 and stand in ``signoff/pending``. Nothing of the top
-was judged by ``signoff`` in this run.
+Finish and sign-off
+-------------------
+
+The finish took 329 s and the GDS 25 s. ``make signoff-top THREADS=14`` then ran in 47
+minutes and ended::
+
+  SIGNOFF FAIL ifd_top (not signed off): 24 passed; failed: clocks, levels, record; open: ir, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -339.7 ps at SS in func and swoff (``eng7_credit`` to ``credits[1]``, 388
+       endpoints), output setup -7.3 ps at ``nb_out[28]``, hold -17.0 ps at FF (the
+       broadcast's scan path, 37 endpoints); shift setup passes
+   * - electrical
+     - 223 pins over the slew limit at SS, worst 916.1 ps at ``nb_middle_repeater_159/A``;
+       capacitance passes, every port has its buffer
+   * - ir
+     - VDD_AO 3.93% (27.5 mV at ``nb_east_buffer_19``, in the channel between slices 5 and
+       6 at y = 11.6 um), VDD_SW 2.49% (slice 5), VSS 2.24% (slice 7), against 2.0%
+   * - clocks
+     - port skew 34.6 ps at SS against 42.0 ps, clock-pin slew 35.5 ps; failed only on its
+       pending row, which had nothing left to hold
+   * - levels
+     - the slice's run passes; failed only on its pending row
+   * - record
+     - compared with trial t24r's figures in ``runs/signoff.csv``
+   * - drc, lvs, routing, equiv, crossings, power, grid, placement, macros
+     - pass; power 463.4 mW at TT on the workload
+
+This is the first sign-off of the rebuilt grid with the slices' power. Against run t23 on the
+old grid, VDD_AO went from 5.19% to 3.93%, VSS from 4.26% to 2.24% and VDD_SW from 3.62%
+to 2.49%. The worst VDD_AO point lies on the bus's east buffers at the foot of the channel
+between slices 5 and 6, far from the strip's bumps. Port skew passes for the first time,
+with the ECO's 18 delay links. The rows of ``clocks`` and ``levels`` were taken out of
+``signoff/pending``, and a second run with ``--record`` renews the top's row of
+``runs/signoff.csv``.

@@ -47,22 +47,21 @@ the current layout no longer needs is `runs/2026-12-21-slice-beat-entries.patch`
 store's trial made against d91b4d3 and now in the RTL as c9c1314. It is outside the build
 and CI.
 
-The top was last signed off as trial t24r (routes of c477b6d, `make signoff` run t24,
-without its ECO), which ended `SIGNOFF FAIL` with 23 checks passing. Setup (-76.2 ps), hold
-at the receive inputs (-24.6 ps), port skew (45.1 ps), slew (361 pins), 7 ports without a
-buffer, IR drop and `levels` were open. Since then the broadcast has a register stage per
-group of slices, the bus has six fixed cells a bit, the grid was rebuilt, and the top is
-placed, given its tree and routed on the slice's early views (its clock-tree database)
-beside the slice's routing, with its ECO on the final views. Run t27 builds that top on the
-slice of x6 and reached the global route: no overflow, 29,483 cells, setup -30.0 ps on the
-bus's west leg, hold -18.0 ps, and 232 pins over the slew limit on the bus's legs (record
-Top run t27). Its detailed route, run alone, ended with one marker in 74 minutes, and the
-flow's extraction of it reads setup -80.9 ps and hold -16.7 ps. The bus's slew misses come
-from 251 legs that the global router sent along the south margin on M2. The top's ECO
-(2f37045) holds the margin's M2 and M4 at a fifth for its global route, but on a routed
-database that route keeps the old wires, so no leg moved. The ECO's hold buffers then
-took the credit inputs to -298.5 ps, with hold at -29.1 ps and 223 slew pins (record Top
-run t27). Every open item of the top stands in `signoff/pending` with its figure.
+The top is not signed off. Run t27 built it from 327eee4 on the slice of x6: placed, given
+its tree and routed on the slice's early views, with its ECO and finish on x6's final views
+(`make top-finish THREADS=11`, 74 minutes of routing and 82 of ECO). Its whole `signoff` run
+ends `SIGNOFF FAIL ifd_top: 24 passed; failed: clocks, levels, record; open: ir, slack,
+electrical` (record Top run t27). Clocks and levels failed only because their pending rows
+had nothing left to hold: port skew is 34.6 ps against 42.0 ps, and the slice's own run
+passes. The record check compares with trial t24r's figures. Still open are setup -339.7 ps
+at SS, hold -17.0 ps at FF, 223 pins over the slew limit on the bus's legs, and IR drop of
+3.93% on VDD_AO, 2.49% on VDD_SW and 2.24% on VSS against 2.0%. DRC, LVS, routing,
+equivalence, crossings and power pass. The setup miss and part of the hold miss are the
+ECO's: before it, the routes read -80.9 ps and -16.7 ps. Its global route kept the old
+wires, so holding the south margin's M2 and M4 moved none of the 251 bus legs that run
+there on M2, and its hold buffers were strung along the strip on wires that it had judged
+by estimate. The first fault is mended in 2ee1233 (77 legs left on a trial global route),
+and no ECO has run with it. Every open item stands in `signoff/pending` with its figure.
 
 `make check-upf` reads the full power intent and holds it to the top's synthesized netlist
 of 327eee4: 1,700 clamped outputs of slices 4 to 7 match their strategies, cell, enable
@@ -82,9 +81,9 @@ as listed in the table below.
 | Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.20% (1.39 mV on VSS), 54.2 mW | `signoff` on the slice, run x6 (bdf4af5) |
 | Slice placed instances | about 26,000 | 25,583 placed, 30,060 routed | run x6 (bdf4af5) |
 | Slice utilization | 53% | 51.3% placed (open), 54.2% routed | run x6 (bdf4af5), `make check-floorplan` |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -76.2 / -67.1 ps / passes, output -37.9 ps at `nb_out[75]`, before the ECO (open); t23 read -103.7 / -94.0 / +1,920.0 ps | `signoff` on trial t24r (routes of c477b6d, finished at 4ad4b87) |
-| Top hold slack, worst of SS and FF | at least 0 | -24.6 ps at FF on 46 endpoints at the slices' receive inputs (open) | `signoff` on trial t24r (routes of c477b6d) |
-| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4) |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -339.7 / -339.7 ps / passes, output -7.3 ps at `nb_out[28]` (open); before the ECO -80.9 ps in the flow's extraction | `signoff` on run t27 (327eee4, ECO at 2f37045) |
+| Top hold slack, worst of SS and FF | at least 0 | -17.0 ps at FF on 37 endpoints in the broadcast's scan path (open) | `signoff` on run t27 |
+| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes, 30,036 after the ECO (open) | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4) |
 | SLVT share, slice / top | at most 32% | 11.0% / 8.8% | `make measure-slice` on run x6 (bdf4af5); `make measure` in `make signoff`, run t23 (8fe4e51) |
 | Clock latency and skew at SS, slice / top | reported | 191.9 to 312.4 ps, skew 92.5 ps / 692.6 to 898.2 ps, skew 117.8 ps | `make measure-slice` on run x6 (bdf4af5); `make measure` in `make signoff`, run t23 (8fe4e51) |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench) | `.ci/run` at 1ac7fe6; `signoff` on the slice, run x6 |
@@ -93,8 +92,8 @@ as listed in the table below.
 | Flat timing, every mode at SS and FF | no violation | setup -203.9 ps (the configuration broadcast's u_cfg_bcast.held[32] into slice 7), hold -34.7 ps at FF (open) | `make flat-timing` in `make signoff`, run t23 (8fe4e51) |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 (final netlists of run t23); on the synthesized netlists of 86a8c46 4,252 of 4,252 flops and 3,405 of 3,405 outputs; x6's final slice netlist with the top synthesized at 327eee4: 4,252 of 4,252 top flops and 3,395 of 3,405 outputs known, the 10 others `scan_out` bits of slices 0 to 3 unknown before the supply goes off and not judged, workload at 4.0 | `make isolation` in `make signoff`, run t23 (8fe4e51); `make isolation` with x6 (1ac7fe6) |
 | Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 (8fe4e51), run t27 (327eee4) |
-| Top detailed routing | no marker | 0 after 14 passes (131 min on 11 threads); the ECO's whole route 0 in 71 min; routing passes at sign-off | run t24 (c477b6d), trials t24e (4ad4b87) and t24r |
-| Top IR drop, DRC, LVS, port skew | as specified; IR drop at most 2.0% (the top's share) | IR drop VDD_AO 5.19%, VSS 4.26%, VDD_SW 3.62% (t23, open); DRC and LVS pass; port skew 45.1 ps against 42.0 ps; slew over 320 ps on 361 pins, 7 ports without a buffer (t24r, open) | `signoff` on run t23 (8fe4e51) and trial t24r |
+| Top detailed routing | no marker | 1 marker after the route stage (74 min on 11 threads), 0 after the ECO's whole route; routing passes at sign-off | run t27 |
+| Top IR drop, DRC, LVS, port skew, slew | as specified; IR drop at most 2.0% (the top's share), port skew at most 42.0 ps | IR drop VDD_AO 3.93%, VDD_SW 2.49%, VSS 2.24% (open); DRC and LVS pass; port skew 34.6 ps; 223 pins over the 320 ps slew limit, all on the bus's legs (open); every port buffered | `signoff` on run t27 |
 | Power intent | supplies, domains, states and every clamp of slices 4 to 7 | `make check-upf` passes: 1,700 clamped outputs match their strategies, 12 unread outputs listed | `make check-upf` on the top synthesis of 327eee4 with x6's views |
 
 The run table in `runs/` lists every run that decided something, each with its record.
@@ -131,7 +130,7 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (10 min 38 s on 15 cores from a clean checkout at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
+The test command is `.ci/run` (11 min 10 s on 15 cores from a clean checkout at 2f37045, beside the top's ECO; 10 min 38 s at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
 beside a global route of the top; 15 min 16 s at b9465cc beside detailed routing; 8 min 54 s at aa42652 beside a slice ECO on 4 threads; 8 min 25 s at 5bd92bc, alone). It runs
 `signoff` for lock, design, bench, coverage and mutants at both levels, side by side, the
 four-state simulations, the slice from RTL through placement
