@@ -165,7 +165,7 @@ buffers along the strip are not mended.
 Finish and sign-off
 -------------------
 
-The finish took 329 s and the GDS 25 s. ``make signoff-top THREADS=14`` then ran in 47
+The finish took 329 s and the GDS 25 s. ``make signoff-top THREADS=14`` then ran in 54
 minutes and ended::
 
   SIGNOFF FAIL ifd_top (not signed off): 24 passed; failed: clocks, levels, record; open: ir, slack, electrical

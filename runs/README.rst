@@ -1006,7 +1006,7 @@ machine with two four-thread top trials, so those stages are slower than t25's.
 
 Runs x6 and t27 ran on a machine about three times faster than x5's, so their times are
 not comparable with the rows above them. x6 took 114 minutes from synthesis to GDS, and its
-whole ``signoff`` run 19 minutes. The slice's whole ``signoff`` run takes about 30 minutes on 4 threads (x5) and the top's
+whole ``signoff`` run 19 minutes. On the same machine the top's whole ``signoff`` run took 54 minutes on 14 threads (t27). The slice's whole ``signoff`` run takes about 30 minutes on 4 threads (x5) and the top's
 took 38 minutes on 12 (t23). The longest stages are the detailed routes and the ECO's
 routes. In x5 the first three passes of the slice's route took 24 to 30 minutes each on 4
 threads, and each ECO round's route of a few hundred nets took 17 minutes for its first
