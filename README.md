@@ -84,8 +84,8 @@ as listed in the table below.
 | Top setup slack at SS, func / swoff / shift | at least 0 | -339.7 / -339.7 ps / passes, output -7.3 ps at `nb_out[28]` (open); before the ECO -80.9 ps in the flow's extraction | `signoff` on run t27 (327eee4, ECO at 2f37045) |
 | Top hold slack, worst of SS and FF | at least 0 | -17.0 ps at FF on 37 endpoints in the broadcast's scan path (open) | `signoff` on run t27 |
 | Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes, 30,036 after the ECO (open) | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4) |
-| SLVT share, slice / top | at most 32% | 11.0% / 8.8% | `make measure-slice` on run x6 (bdf4af5); `make measure` in `make signoff`, run t23 (8fe4e51) |
-| Clock latency and skew at SS, slice / top | reported | 191.9 to 312.4 ps, skew 92.5 ps / 692.6 to 898.2 ps, skew 117.8 ps | `make measure-slice` on run x6 (bdf4af5); `make measure` in `make signoff`, run t23 (8fe4e51) |
+| SLVT share, slice / top | at most 32% | 11.0% / 9.6% | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
+| Clock latency and skew at SS, slice / top | reported | 191.9 to 312.4 ps, skew 92.5 ps / 697.8 to 883.9 ps, skew 97.2 ps | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench) | `.ci/run` at 1ac7fe6; `signoff` on the slice, run x6 |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 1ac7fe6 |
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 (8fe4e51) |
