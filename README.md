@@ -86,7 +86,7 @@ as listed in the table below.
 | Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes, 30,036 after the ECO (open) | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4) |
 | SLVT share, slice / top | at most 32% | 11.0% / 9.6% | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
 | Clock latency and skew at SS, slice / top | reported | 191.9 to 312.4 ps, skew 92.5 ps / 697.8 to 883.9 ps, skew 97.2 ps | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench) | `.ci/run` at 1ac7fe6; `signoff` on the slice, run x6 |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench); at 39f4bc7 the slice's control draw kept 18 of 20, with survivor 100 (the handler's records term in `idle`, argued unobservable in the test plan) alive where 2f37045's run killed it | `.ci/run` at 2f37045 and 39f4bc7; `signoff` on the slice, run x6 |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 1ac7fe6 |
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 (8fe4e51) |
 | Flat timing, every mode at SS and FF | no violation | setup -325.9 ps (`eng7_credit` into the crossbar's credit counter, as at the top alone), hold -17.0 ps at FF in the broadcast's scan path and -5.9 ps in shift at `pbw3_ready` into slice 3 (open) | `make flat-timing` on the sign-off output of run t27 |
