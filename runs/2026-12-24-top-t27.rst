@@ -200,5 +200,9 @@ old grid, VDD_AO went from 5.19% to 3.93%, VSS from 4.26% to 2.24% and VDD_SW fr
 to 2.49%. The worst VDD_AO point lies on the bus's east buffers at the foot of the channel
 between slices 5 and 6, far from the strip's bumps. Port skew passes for the first time,
 with the ECO's 18 delay links. The rows of ``clocks`` and ``levels`` were taken out of
-``signoff/pending``, and a second run with ``--record`` renews the top's row of
-``runs/signoff.csv``.
+``signoff/pending``. A second whole run, ``make signoff-top THREADS=14
+SIGNOFF_FLAGS=--record`` (55 minutes, beside CI and flat timing), then ended::
+
+  SIGNOFF OPEN ifd_top (not signed off): 26 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+and renewed the top's figures in ``runs/signoff.csv``.

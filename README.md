@@ -53,7 +53,8 @@ its tree and routed on the slice's early views, with its ECO and finish on x6's 
 ends `SIGNOFF FAIL ifd_top: 24 passed; failed: clocks, levels, record; open: ir, slack,
 electrical` (record Top run t27). Clocks and levels failed only because their pending rows
 had nothing left to hold: port skew is 34.6 ps against 42.0 ps, and the slice's own run
-passes. The record check compares with trial t24r's figures. Still open are setup -339.7 ps
+passes. With those rows removed, a second whole run with `--record` ends `SIGNOFF OPEN
+ifd_top: 26 passed; open: ir, slack, electrical` and renewed `runs/signoff.csv`. Still open are setup -339.7 ps
 at SS, hold -17.0 ps at FF, 223 pins over the slew limit on the bus's legs, and IR drop of
 3.93% on VDD_AO, 2.49% on VDD_SW and 2.24% on VSS against 2.0%. DRC, LVS, routing,
 equivalence, crossings and power pass. The setup miss and part of the hold miss are the
