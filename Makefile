@@ -102,12 +102,16 @@ route-stage:
 	  $(BUILD)/5_1_grt.odb flow/route.tcl $(LIBRARY) $(VIEWS_IN) -- \
 	  $(OPENROAD) flow/route.tcl
 
-# Repair on the extracted routes, with the block's own edits in its eco.tcl
+# Repair on the extracted routes, with the block's own edits in its eco.tcl, in as many
+# rounds as the ECO asks for
 eco-stage:
 	@STAGE_LOG=$(call LOG,5_3_eco) $(RUN) eco $(BUILD)/5_3_eco.odb "$(SETTINGS)" \
 	  $(BUILD)/5_route.odb flow/eco.tcl flow/eco_threshold.tcl flow/extract.tcl $(BLOCK_DIR)/eco.tcl \
-	  $(wildcard $(BLOCK_DIR)/eco_global_route.tcl) $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
-	  $(OPENROAD) flow/eco.tcl
+	  $(wildcard $(BLOCK_DIR)/eco_settings.tcl) $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
+	  sh -c 'round=1; while [ -n "$$round" ]; do \
+	    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+	    round=`cat $(BUILD)/5_3_eco.next 2>/dev/null || true`; \
+	  done'
 	@$(MAKE) --no-print-directory report DB=5_3_eco
 
 finish-stage:

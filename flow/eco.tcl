@@ -15,6 +15,12 @@ set_layers
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set repair [expr {![info exists eco_repair] || $eco_repair}]
+file delete $build/5_3_eco.next
+
+# Settings of the block's ECO alone, which leave its earlier stages as they were built
+if {[file exists $::env(BLOCK_DIR)/eco_settings.tcl]} {
+  source $::env(BLOCK_DIR)/eco_settings.tcl
+}
 
 # Extraction drops the router's patches from every wire that it reads. Where the repair keeps
 # the wires of untouched nets, the routes are extracted in a session of their own.
@@ -154,9 +160,6 @@ if {$repair} {
   if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
     set layer_assignment -resistance_aware
   }
-  if {[file exists $::env(BLOCK_DIR)/eco_global_route.tcl]} {
-    source $::env(BLOCK_DIR)/eco_global_route.tcl
-  }
   global_route -congestion_iterations 50 {*}$layer_assignment \
     -congestion_report_file $build/reports/5_3_congestion.rpt
   global_route -start_incremental
@@ -279,11 +282,15 @@ foreach corner $::loaded_corners {
 }
 
 # The repair sees every net that it changes without its routes, so the routed result is
-# worse than the repair's own figures. Another round repairs on the new routes.
+# worse than the repair's own figures. Another round repairs on the new routes. The make
+# target starts it once this session has ended, because the top's rounds need about 25 GB
+# each.
 set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
 if {$round < $rounds && [llength $changed]} {
   utl::info FLW 75 "ECO round [expr {$round + 1}] of $rounds"
-  exec env ECO_ROUND=[expr {$round + 1}] openroad -no_init -exit -threads $::env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+  set next [open $build/5_3_eco.next w]
+  puts $next [expr {$round + 1}]
+  close $next
 } elseif {[info exists eco_threshold_margin]} {
   # The repair reads every net that it touches on its own estimate, and misses the routed
   # paths that only the extraction shows, so the last round ends with threshold swaps on it

@@ -1,4 +1,19 @@
-# ifd_top global-route settings for the ECO's routes
+# ifd_top settings of the ECO alone
+
+# Rounds
+# The first round routes every signal net again from new global routes. The second repairs
+# on the extraction of those routes and routes again only the nets that it changed.
+set eco_rounds 2
+set eco_route_whole [expr {$round == 1}]
+
+# Hold margin
+# On run t27's extracted routes 44 endpoints missed hold and 405 had less than the flow's
+# margin of 8 ps. The ECO's repair buffered all of them, and three BUFx2 that it strung 40 um
+# apart on eng7_credit, whose credit registers had 0.9 to 1.8 ps of hold slack, took the
+# path from +38.2 to -298.5 ps of setup. Sign-off's hold check already carries the 8 ps of
+# uncertainty, and the ECO times every net that it keeps on extracted parasitics, so it
+# repairs only the endpoints that miss.
+set hold_margin 0
 
 # South margin
 # On the global routes of run t27, 251 of the bus's 1,536 leg wires left their M6 row in a
