@@ -162,6 +162,18 @@ if {$repair} {
   }
   global_route -congestion_iterations 50 {*}$layer_assignment \
     -congestion_report_file $build/reports/5_3_congestion.rpt
+
+  # A net whose wire is dropped or whose cells change loses its extracted parasitics, and
+  # without a source of estimates the repair then sees no wire at all (EST-0027). Run t27's
+  # hold buffers on eng7_credit were judged so, with 40 um wires after each. Every net is
+  # therefore estimated from its global route, and where the wires stand the extraction
+  # is read again over the estimates of the nets that keep them.
+  estimate_parasitics -global_routing
+  if {!$route_whole} {
+    foreach corner $::loaded_corners {
+      read_spef -corner $corner $spef
+    }
+  }
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   split_slow_nets $eco_slew_margin
