@@ -165,11 +165,15 @@ if {$repair} {
 
   # A net whose wire is dropped or whose cells change loses its extracted parasitics, and
   # without a source of estimates the repair then sees no wire at all (EST-0027). Run t27's
-  # hold buffers on eng7_credit were judged so, with 40 um wires after each. Every net is
-  # therefore estimated from its global route, and where the wires stand the extraction
-  # is read again over the estimates of the nets that keep them.
-  estimate_parasitics -global_routing
-  if {!$route_whole} {
+  # hold buffers on eng7_credit were judged so, with 40 um wires after each. Where every
+  # wire is dropped, each net is estimated from its new global route. Where the wires
+  # stand, the global route has no tree for a routed net (RSZ-0074 at nb_out[145] in the
+  # top's second round), so the nets are estimated from placement and the extraction is
+  # read again over the estimates of the nets that keep their wires.
+  if {$route_whole} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
     foreach corner $::loaded_corners {
       read_spef -corner $corner $spef
     }
