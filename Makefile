@@ -103,12 +103,14 @@ route-stage:
 	  $(OPENROAD) flow/route.tcl
 
 # Repair on the extracted routes, with the block's own edits in its eco.tcl, in as many
-# rounds as the ECO asks for
+# rounds as the ECO asks for. ECO_FIRST_ROUND=2 starts again from the first round's saved
+# database.
+ECO_FIRST_ROUND ?= 1
 eco-stage:
 	@STAGE_LOG=$(call LOG,5_3_eco) $(RUN) eco $(BUILD)/5_3_eco.odb "$(SETTINGS)" \
 	  $(BUILD)/5_route.odb flow/eco.tcl flow/eco_threshold.tcl flow/extract.tcl $(BLOCK_DIR)/eco.tcl \
 	  $(wildcard $(BLOCK_DIR)/eco_settings.tcl) $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
-	  sh -c 'round=1; while [ -n "$$round" ]; do \
+	  sh -c 'round=$(ECO_FIRST_ROUND); while [ -n "$$round" ]; do \
 	    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
 	    round=`cat $(BUILD)/5_3_eco.next 2>/dev/null || true`; \
 	  done'
