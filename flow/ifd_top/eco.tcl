@@ -119,7 +119,13 @@ proc align_port_registers {rounds} {
   utl::info FLW 94 "[llength $ports] port registers below [dict size $leaves] trunk buffers"
   set block [ord::get_db_block]
   set limit [expr {$port_window_ps - $port_margin_ps}]
+
+  # A later round numbers its links after the earlier rounds' ones
   set number 0
+  while {[$block findInst clock_port_$number] ne "NULL"} {
+    incr number
+  }
+  set first $number
   for {set round 0} {$round <= $rounds} {incr round} {
     worst_slack -max
     set all [clock_arrivals [register_clock_pins] SS]
@@ -157,8 +163,9 @@ proc align_port_registers {rounds} {
       break
     }
   }
-  utl::info FLW 96 "$number links delay the early port registers' leaves"
-  return $number
+  set linked [expr {$number - $first}]
+  utl::info FLW 96 "$linked links delay the early port registers' leaves"
+  return $linked
 }
 
 if {[align_port_registers 3]} {
