@@ -903,6 +903,16 @@ linked in the last column.
      - 25,319 placed, 27,191 tree, 29,483 grt, 30,036 after the ECO
      - 78.5%
      - `Top run t27 on the slice of x6 <2026-12-24-top-t27.rst>`_
+   * - t27c
+     - 327eee4, ECO at 6618d6b
+     - new ECO of t27's routes, 11 threads: round 1 routes every net again; round 2 (ffd7ee3 to 052d466) stopped in its route for time; finish and GDS of round 1 on 14 threads
+     - -55.5 after the ECO
+     - -666.8 after the ECO
+     - +1,847.9 after the ECO
+     - hold -23.0 ps (flow's constraints, scan paths timed); 243 slew pins at SS (up to 288.3 ps over); no router marker
+     - 29,522 after the ECO
+     - 78.5%
+     - `Top ECO t27c on run t27's routes <2026-12-24-top-t27c.rst>`_
 
 Stage wall times
 ----------------
@@ -1003,6 +1013,17 @@ machine with two four-thread top trials, so those stages are slower than t25's.
      - 74 min (killed twice beside slice runs)
      - 82 min
      - 329 s
+   * - t27c
+     - top
+     - 11
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - round 1 91 min; round 2's route stopped after 20 min
+     - 319 s on 14
 
 Runs x6 and t27 ran on a machine about three times faster than x5's, so their times are
 not comparable with the rows above them. x6 took 114 minutes from synthesis to GDS, and its

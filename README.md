@@ -48,21 +48,23 @@ store's trial made against d91b4d3 and now in the RTL as c9c1314. It is outside 
 and CI.
 
 The top is not signed off. Run t27 built it from 327eee4 on the slice of x6: placed, given
-its tree and routed on the slice's early views, with its ECO and finish on x6's final views
-(`make top-finish THREADS=11`, 74 minutes of routing and 82 of ECO). Its whole `signoff` run
-ends `SIGNOFF FAIL ifd_top: 24 passed; failed: clocks, levels, record; open: ir, slack,
-electrical` (record Top run t27). Clocks and levels failed only because their pending rows
-had nothing left to hold: port skew is 34.6 ps against 42.0 ps, and the slice's own run
-passes. With those rows removed, a second whole run with `--record` ends `SIGNOFF OPEN
-ifd_top: 26 passed; open: ir, slack, electrical` and renewed `runs/signoff.csv`. Still open are setup -339.7 ps
-at SS, hold -17.0 ps at FF, 223 pins over the slew limit on the bus's legs, and IR drop of
-3.93% on VDD_AO, 2.49% on VDD_SW and 2.24% on VSS against 2.0%. DRC, LVS, routing,
-equivalence, crossings and power pass. The setup miss and part of the hold miss are the
-ECO's: before it, the routes read -80.9 ps and -16.7 ps. Its global route kept the old
-wires, so holding the south margin's M2 and M4 moved none of the 251 bus legs that run
-there on M2, and its hold buffers were strung along the strip on wires that it had judged
-by estimate. The first fault is mended in 2ee1233 (77 legs left on a trial global route),
-and no ECO has run with it. Every open item stands in `signoff/pending` with its figure.
+its tree and routed on the slice's early views (`make top-route THREADS=11`, 74 minutes of
+routing). Run t27c is a new ECO of those routes on x6's final views (record Top ECO t27c on
+run t27's routes). Its first round routed every net again from a global route that holds
+the south margin's M2 and M4 at a fifth, and its repair judged each changed net on its
+global route, where t27's own ECO had judged its new nets with no wire at all. Its second
+round, which repairs on the first round's extraction, was stopped in its route for time,
+so the finish, GDS and sign-off are of the first round. Its whole `signoff` run with
+`--record` ends `SIGNOFF OPEN ifd_top: 26 passed; open: ir, slack, electrical` and renewed `runs/signoff.csv`. Still open are setup -61.0
+ps at SS on the bus's west leg and -9.3 ps at the output `eng7_desc[10]`, hold -4.1 ps at FF
+on 8 scan-path endpoints, 243 pins over the slew limit on the bus (worst 608.3 ps at the
+east port buffers), and IR drop of 3.96% on VDD_AO, 2.49% on VDD_SW and 2.24% on VSS
+against 2.0%. DRC, LVS, routing, equivalence, crossings, port skew and power pass. A new
+power grid is committed for the next run: M7 straps of alternating nets every 1.25 um and
+VDD_AO columns 21 um into the slices. On t27's database and power it read 1.64%, 1.70% and
+1.63% in OpenROAD's grid analysis (record Top power grid on run t27), and a global route
+on it ends without overflow, but no top has been routed or signed off on it. Every open
+item stands in `signoff/pending` with its figure.
 
 `make check-upf` reads the full power intent and holds it to the top's synthesized netlist
 of 327eee4: 1,700 clamped outputs of slices 4 to 7 match their strategies, cell, enable
@@ -82,19 +84,19 @@ as listed in the table below.
 | Slice static IR drop at 1.25 times peak | at most 0.4% (the slice's share) | 0.20% (1.39 mV on VSS), 54.2 mW | `signoff` on the slice, run x6 (bdf4af5) |
 | Slice placed instances | about 26,000 | 25,583 placed, 30,060 routed | run x6 (bdf4af5) |
 | Slice utilization | 53% | 51.3% placed (open), 54.2% routed | run x6 (bdf4af5), `make check-floorplan` |
-| Top setup slack at SS, func / swoff / shift | at least 0 | -339.7 / -339.7 ps / passes, output -7.3 ps at `nb_out[28]` (open); before the ECO -80.9 ps in the flow's extraction | `signoff` on run t27 (327eee4, ECO at 2f37045) |
-| Top hold slack, worst of SS and FF | at least 0 | -17.0 ps at FF on 37 endpoints in the broadcast's scan path (open) | `signoff` on run t27 |
-| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes, 30,036 after the ECO (open) | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4) |
+| Top setup slack at SS, func / swoff / shift | at least 0 | -61.0 / -61.0 ps on the bus's west leg / passes, output -9.3 ps at `eng7_desc[10]` (open); t27's own ECO read -339.7 ps | `signoff` on run t27c (327eee4, ECO round 1 at 6618d6b) |
+| Top hold slack, worst of SS and FF | at least 0 | -4.1 ps at FF on 8 scan-path endpoints (open) | `signoff` on run t27c |
+| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes, 30,036 after t27's ECO, 29,522 after t27c's (open) | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4), run t27c |
 | SLVT share, slice / top | at most 32% | 11.0% / 9.6% | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
 | Clock latency and skew at SS, slice / top | reported | 191.9 to 312.4 ps, skew 92.5 ps / 697.8 to 883.9 ps, skew 97.2 ps | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
-| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench); at 39f4bc7 the slice's control draw kept 18 of 20, with survivor 100 (the handler's records term in `idle`, argued unobservable in the test plan) alive where 2f37045's run killed it | `.ci/run` at 2f37045 and 39f4bc7; `signoff` on the slice, run x6 |
+| Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench); at 39f4bc7 the slice's control draw kept 18 of 20, with survivor 100 (the handler's records term in `idle`, argued unobservable in the test plan) alive where the runs at 2f37045, 6618d6b and ffd7ee3 killed it | `.ci/run` at 2f37045, 39f4bc7, 6618d6b and ffd7ee3; `signoff` on the slice, run x6 |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 1ac7fe6 |
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 (8fe4e51) |
 | Flat timing, every mode at SS and FF | no violation | setup -325.9 ps (`eng7_credit` into the crossbar's credit counter, as at the top alone), hold -17.0 ps at FF in the broadcast's scan path and -5.9 ps in shift at `pbw3_ready` into slice 3 (open) | `make flat-timing` on the sign-off output of run t27 |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 (final netlists of run t23); on the synthesized netlists of 86a8c46 4,252 of 4,252 flops and 3,405 of 3,405 outputs; x6's final slice netlist with the top synthesized at 327eee4: 4,252 of 4,252 top flops and 3,395 of 3,405 outputs known, the 10 others `scan_out` bits of slices 0 to 3 unknown before the supply goes off and not judged, workload at 4.0 | `make isolation` in `make signoff`, run t23 (8fe4e51); `make isolation` with x6 (1ac7fe6) |
 | Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 (8fe4e51), run t27 (327eee4) |
-| Top detailed routing | no marker | 1 marker after the route stage (74 min on 11 threads), 0 after the ECO's whole route; routing passes at sign-off | run t27 |
-| Top IR drop, DRC, LVS, port skew, slew | as specified; IR drop at most 2.0% (the top's share), port skew at most 42.0 ps | IR drop VDD_AO 3.93%, VDD_SW 2.49%, VSS 2.24% (open); DRC and LVS pass; port skew 34.6 ps; 223 pins over the 320 ps slew limit, all on the bus's legs (open); every port buffered | `signoff` on run t27 |
+| Top detailed routing | no marker | 1 marker after the route stage (74 min on 11 threads), 0 after the ECO's whole route; routing passes at sign-off | run t27, run t27c |
+| Top IR drop, DRC, LVS, port skew, slew | as specified; IR drop at most 2.0% (the top's share), port skew at most 42.0 ps | IR drop VDD_AO 3.96%, VDD_SW 2.49%, VSS 2.24% (open); DRC and LVS pass; port skew 38.5 ps; 243 pins over the 320 ps slew limit, all on the bus, worst 608.3 ps (open); every port buffered | `signoff` on run t27c |
 | Power intent | supplies, domains, states and every clamp of slices 4 to 7 | `make check-upf` passes: 1,700 clamped outputs match their strategies, 12 unread outputs listed | `make check-upf` on the top synthesis of 327eee4 with x6's views |
 
 The run table in `runs/` lists every run that decided something, each with its record.
@@ -131,7 +133,7 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (11 min 10 s on 15 cores from a clean checkout at 2f37045, beside the top's ECO; 10 min 38 s at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
+The test command is `.ci/run` (10 min 9 s on 15 cores from a clean checkout at ffd7ee3 and 10 min 42 s at 6618d6b, both beside the top's ECO; 11 min 10 s at 2f37045, beside the top's ECO; 10 min 38 s at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
 beside a global route of the top; 15 min 16 s at b9465cc beside detailed routing; 8 min 54 s at aa42652 beside a slice ECO on 4 threads; 8 min 25 s at 5bd92bc, alone). It runs
 `signoff` for lock, design, bench, coverage and mutants at both levels, side by side, the
 four-state simulations, the slice from RTL through placement
