@@ -22,8 +22,12 @@ foreach index $switched_slices {
 }
 
 # Offsets count from the grid's south-west corner to the middle of the first strap.
-# M7 straps at 3.5 and 8.5 um in every 10 um put one of each net in every channel's rows
-# and none across a slice's east or west edge. The mesh straps are 1.6 um wide every 2 um,
+# M7 straps alternate between the nets every 1.25 um, over the slices and the rows alike.
+# Only VSS straps lie across a slice's east or west edge, so no supply strap has to be cut
+# there between VDD_AO and VDD_SW. With one strap of each net every 5 um,
+# M6, M7 and their cuts took 12 of a slice's 16 mV, and the rails' stacks and M7 most of
+# the 27.5 mV in the channel between slices 5 and 6 (trials i5 to i11, on run t27's
+# database and power). The mesh straps are 1.6 um wide every 2 um,
 # with gaps at 407 um in x and 186.39 um in y where the areas are cut. M6 is used only over
 # the slices, because M6 straps over the rows blocked the via stacks from the rails to M7
 # (PDN-0179).
@@ -31,7 +35,7 @@ set_voltage_domain -name CORE -power VDD_AO -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10 -offset 2.42
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.706 -pitch 2.5 -offset 2.42
 # Sign-off puts a slice's whole current in at the middle of its pins, y = 96.39 um, so a
 # gap between a VSS strap below and a VDD strap above lies on that line (offset 0.31).
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 4 -offset 0.31
@@ -53,12 +57,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # of the same net. With one strap of each net every 5.5 um, that current first ran up to
 # 3 um along the 0.12 um M5 pins (trial i0). Pairs of 0.288 um straps on each side of the
 # line would get bar cuts in place of the V5 arrays of single cuts, but pdngen left out
-# the second VDD strap of each group (trial i3). M7 straps of the slices' own at 1 and
-# 6 um in every 10 um halve the way along M6 to the next M7 strap of the same net.
+# the second VDD strap of each group (trial i3). The M6 straps reach up to the top's M7.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -grid_over_boundary \
   -starts_with GROUND -halo {0 0 0 0}
 add_pdn_stripe -grid slices -layer M6 -width 0.544 -spacing 0.128 -pitch 11 -offset 1.574
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 4.456 -pitch 10 -offset 4.0
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.08

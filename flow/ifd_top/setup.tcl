@@ -85,8 +85,11 @@ set strip_units {u_desc_xbar.* u_cfg_bcast.* u_iso_clamps.*pbw_*}
 set switched_slices {4 5 6 7}
 
 # M8 and M9 stay on VDD_AO over each east channel and this far over the slices beside it (um).
-# With 11 um each column ends in the M9 gap next to a bump pad, so no pad loses a strap.
-set always_on_column_reach 11.0
+# With 11 um the column between slices 5 and 6 took 15 of the 27.5 mV at its south end. At
+# 21 um the pads beside a column lose the straps under it, and on run t27's database and
+# power the worst drop read 1.64% on VDD_AO, 1.70% on VDD_SW and 1.63% on VSS (trial i11),
+# against 1.94%, 1.48% and 1.39% at 16 um (trial i10).
+set always_on_column_reach 21.0
 set bump_pitch 50
 set bump_pad 16
 set bump_feed_step 4
