@@ -913,6 +913,16 @@ linked in the last column.
      - 29,522 after the ECO
      - 78.5%
      - `Top ECO t27c on run t27's routes <2026-12-24-top-t27c.rst>`_
+   * - i5 to i11
+     - 327eee4, grid at 89d4da7
+     - t27's finished database with its grid built again, OpenROAD's grid analysis at t27's sign-off power (estimates); the top of 89d4da7 placed, given its tree and globally routed once on 4 threads
+     - as t27 (+0.2 placed, -8.4 tree)
+     - \-
+     - \-
+     - worst drop VDD_AO / VDD_SW / VSS 3.93 / 2.49 / 2.24% (t27's grid) to 1.64 / 1.70 / 1.63% (i11); no overflow on the new grid
+     - 25,319 placed, 27,191 tree
+     - 78.1%
+     - `Top power grid on run t27 <2026-12-24-top-ir-grid-i5.rst>`_
 
 Stage wall times
 ----------------
