@@ -141,6 +141,14 @@ leg's port buffers and the legs that still run along the margin on M2. The finis
 with only M2 shown is ``runs/top_route_t27c.png``: the margin under slices 2 to 7 still
 carries M2, as in ``runs/top_route_t27.png``.
 
+``make flat-timing THREADS=6`` on the sign-off output, with x6's slice, reads::
+
+  FLAT TIMING OPEN: setup func SS -55.5 ps; setup swoff SS -55.5 ps; hold func FF -5.7 ps; hold swoff FF -5.4 ps; hold shift FF -3.0 ps
+
+Its worst setup path is in the broadcast (``u_cfg_bcast.cfg_req_ready[0]`` to
+``west_request[20]``), not the bus's west leg that the top's own sign-off reports. The two
+use different port constraints, and the difference was not traced.
+
 The grid is t27's, so IR drop is unchanged. The grid for the next run is in the record Top
 power grid on run t27.
 

@@ -92,7 +92,7 @@ as listed in the table below.
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench); at 39f4bc7 the slice's control draw kept 18 of 20, with survivor 100 (the handler's records term in `idle`, argued unobservable in the test plan) alive where the runs at 2f37045, 6618d6b and ffd7ee3 killed it | `.ci/run` at 2f37045, 39f4bc7, 6618d6b and ffd7ee3; `signoff` on the slice, run x6 |
 | Line and branch coverage | 90% | top 100% and 99.7%, slice 100% and 99.5% | `.ci/run` at 1ac7fe6 |
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 (8fe4e51) |
-| Flat timing, every mode at SS and FF | no violation | setup -325.9 ps (`eng7_credit` into the crossbar's credit counter, as at the top alone), hold -17.0 ps at FF in the broadcast's scan path and -5.9 ps in shift at `pbw3_ready` into slice 3 (open) | `make flat-timing` on the sign-off output of run t27 |
+| Flat timing, every mode at SS and FF | no violation | setup -55.5 ps in the broadcast (`cfg_req_ready[0]` to `west_request[20]`), hold -5.7 ps at FF at `pbw5_ready` into slice 5 and -3.0 ps in shift (open) | `make flat-timing` on the sign-off output of run t27c |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 (final netlists of run t23); on the synthesized netlists of 86a8c46 4,252 of 4,252 flops and 3,405 of 3,405 outputs; x6's final slice netlist with the top synthesized at 327eee4: 4,252 of 4,252 top flops and 3,395 of 3,405 outputs known, the 10 others `scan_out` bits of slices 0 to 3 unknown before the supply goes off and not judged, workload at 4.0 | `make isolation` in `make signoff`, run t23 (8fe4e51); `make isolation` with x6 (1ac7fe6) |
 | Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 (8fe4e51), run t27 (327eee4) |
 | Top detailed routing | no marker | 1 marker after the route stage (74 min on 11 threads), 0 after the ECO's whole route; routing passes at sign-off | run t27, run t27c |
