@@ -133,7 +133,7 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (10 min 9 s on 15 cores from a clean checkout at ffd7ee3 and 10 min 42 s at 6618d6b, both beside the top's ECO; 11 min 10 s at 2f37045, beside the top's ECO; 10 min 38 s at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
+The test command is `.ci/run` (10 min 50 s on 15 cores from a clean checkout at 9ffabc8, with the new top grid; 10 min 9 s at ffd7ee3 and 10 min 42 s at 6618d6b, both beside the top's ECO; 11 min 10 s at 2f37045, beside the top's ECO; 10 min 38 s at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
 beside a global route of the top; 15 min 16 s at b9465cc beside detailed routing; 8 min 54 s at aa42652 beside a slice ECO on 4 threads; 8 min 25 s at 5bd92bc, alone). It runs
 `signoff` for lock, design, bench, coverage and mutants at both levels, side by side, the
 four-state simulations, the slice from RTL through placement
