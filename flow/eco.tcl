@@ -7,13 +7,8 @@ set input [expr {$round == 1 ? "5_route" : "5_3_eco"}]
 
 read_platform_corners {SS FF}
 read_db $build/$input.odb
-set ::clock_tree_built 1
-set mode [lindex $modes 0]
-read_mode_sdc $mode
-free_scan_en
 set_layers
 set_dont_use $dont_use
-set_propagated_clock [all_clocks]
 set repair [expr {![info exists eco_repair] || $eco_repair}]
 file delete $build/5_3_eco.next
 
@@ -34,6 +29,16 @@ if {$repair} {
 } else {
   extract_routed $build/5_3_eco.before.spef
 }
+
+# Port budgets count from the register nearest the mean clock arrival, which is chosen when
+# the constraints are read. Read before the extraction, on wires of no length, it was a
+# reset register of the top in run t27c's routes, and the ECO timed nb_in[397] at -18.6 ps
+# and the bus's worst hold at -23.0 ps where sign-off read -61.0 and -4.1 ps.
+set ::clock_tree_built 1
+set mode [lindex $modes 0]
+read_mode_sdc $mode
+free_scan_en
+set_propagated_clock [all_clocks]
 report_tns
 report_wns
 report_worst_slack -min

@@ -174,3 +174,67 @@ if {[align_port_registers 3]} {
     utl::warn FLW 65 "hold repair stopped: $message"
   }
 }
+
+# Neighbour bus west leg
+# The leg's port buffer and repeater are weak cells for the stage 1 registers' hold at FF.
+# On run t27c's extraction 35 bits missed setup at SS by up to 61.0 ps, each with 70 to
+# 123 ps of hold slack at FF. A bit that misses setup takes the first stronger repeater,
+# then port buffer, that meets the setup margin while its hold at FF stays above the floor.
+# BUFx4 and BUFx8 are left out, since on this leg they were slower than BUFx3.
+set west_leg_repeaters {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set west_leg_port_buffers {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set west_leg_hold_floor 10
+
+proc west_leg_slacks {bit} {
+  set port [get_ports nb_in\[$bit\]]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -from $port] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -corner FF -from $port] 0] slack]
+  return [list $setup $hold]
+}
+
+# The cell keeps the master with the best setup whose hold stays above the floor. It is left
+# PLACED, so that legalization can make room for a wider master.
+proc strengthen_west_leg {bit inst masters} {
+  global setup_margin west_leg_hold_floor
+  set name [$inst getName]
+  set kept [[$inst getMaster] getName]
+  lassign [west_leg_slacks $bit] best
+  $inst setDoNotTouch 0
+  foreach master [lrange $masters [expr {[lsearch $masters $kept] + 1}] end] {
+    replace_cell [get_cells $name] $master
+    lassign [west_leg_slacks $bit] setup hold
+    if {$hold >= $west_leg_hold_floor && $setup > $best} {
+      set best $setup
+      set kept $master
+      if {$setup >= $setup_margin} {
+        break
+      }
+    }
+  }
+  replace_cell [get_cells $name] $kept
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus PLACED
+  return $best
+}
+
+set block [ord::get_db_block]
+set strengthened 0
+set west_leg_worst ""
+foreach bterm [$block getBTerms] {
+  if {![regexp {^nb_in\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  lassign [west_leg_slacks $bit] setup
+  if {$setup < $setup_margin} {
+    incr strengthened
+    set setup [strengthen_west_leg $bit [$block findInst nb_west_repeater_$bit] $west_leg_repeaters]
+  }
+  if {$setup < $setup_margin} {
+    set setup [strengthen_west_leg $bit [$block findInst nb_west_port_buffer_$bit] $west_leg_port_buffers]
+  }
+  if {$west_leg_worst eq "" || $setup < $west_leg_worst} {
+    set west_leg_worst $setup
+  }
+}
+utl::info FLW 101 [format "%d bits of the bus's west leg strengthened, worst setup %.1f ps at SS" \
+  $strengthened $west_leg_worst]
