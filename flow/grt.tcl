@@ -3,7 +3,6 @@ source flow/lib.tcl
 
 read_platform_corners {SS FF}
 read_db $build/4_cts.odb
-set ::clock_tree_built 1
 set mode [lindex $modes 0]
 read_mode_sdc $mode
 free_scan_en
@@ -18,6 +17,14 @@ if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
 global_route -congestion_iterations 50 {*}$layer_assignment \
   -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port budgets follow the tree from here, counted from the register nearest the mean clock
+# arrival on the global routes. The router itself runs on the ideal clock. Chosen on wires
+# of no length, that register made the top's inputs read 41 ps better in setup and 19 ps
+# worse in hold than sign-off on run t27c's routes.
+set ::clock_tree_built 1
+read_mode_sdc $mode
+free_scan_en
 report_tns
 report_wns
 report_worst_slack -min
