@@ -104,14 +104,16 @@ route-stage:
 
 # Repair on the extracted routes, with the block's own edits in its eco.tcl, in as many
 # rounds as the ECO asks for. ECO_FIRST_ROUND=2 starts again from the first round's saved
-# database.
+# database. A block whose first round routes every net again starts from its global routes
+# (ECO_INPUT=5_1_grt).
 ECO_FIRST_ROUND ?= 1
+ECO_INPUT       ?= 5_route
 eco-stage:
 	@STAGE_LOG=$(call LOG,5_3_eco) $(RUN) eco $(BUILD)/5_3_eco.odb "$(SETTINGS)" \
-	  $(BUILD)/5_route.odb flow/eco.tcl flow/eco_threshold.tcl flow/extract.tcl $(BLOCK_DIR)/eco.tcl \
+	  $(BUILD)/$(ECO_INPUT).odb flow/eco.tcl flow/eco_threshold.tcl flow/extract.tcl $(BLOCK_DIR)/eco.tcl \
 	  $(wildcard $(BLOCK_DIR)/eco_settings.tcl) $(LIBRARY) $(SDC) $(VIEWS_IN) -- \
 	  sh -c 'round=$(ECO_FIRST_ROUND); while [ -n "$$round" ]; do \
-	    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+	    ECO_INPUT=$(ECO_INPUT) ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
 	    round=`cat $(BUILD)/5_3_eco.next 2>/dev/null || true`; \
 	  done'
 	@$(MAKE) --no-print-directory report DB=5_3_eco
@@ -275,21 +277,21 @@ signoff: build-all
 SLICE_THREADS ?= 4
 TOP_THREADS   ?= 11
 
-# The top is placed and routed on the slice's tree beside the slice's routing and ECO, 15
-# threads in all, and takes its ECO on the slice's final views
-.PHONY: build-slice build-top-routes
+# The top is placed and globally routed on the slice's tree beside the slice's routing and
+# ECO, 15 threads in all, and takes its ECO, which routes it, on the slice's final views
+.PHONY: build-slice build-top-global-routes
 build-all:
 	@$(MAKE) --no-print-directory cts BLOCK=ifd_slice THREADS=$(SLICE_THREADS)
 	@$(MAKE) --no-print-directory slice-early-abstract THREADS=$(SLICE_THREADS)
-	@$(MAKE) --no-print-directory -j2 build-slice build-top-routes
+	@$(MAKE) --no-print-directory -j2 build-slice build-top-global-routes
 	@$(MAKE) --no-print-directory slice-abstract THREADS=$(SLICE_THREADS)
 	@$(MAKE) --no-print-directory top-finish THREADS=$(TOP_THREADS)
 
 build-slice:
 	@$(MAKE) --no-print-directory finish BLOCK=ifd_slice THREADS=$(SLICE_THREADS)
 
-build-top-routes:
-	@$(MAKE) --no-print-directory top-route THREADS=$(TOP_THREADS)
+build-top-global-routes:
+	@$(MAKE) --no-print-directory top-grt THREADS=$(TOP_THREADS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=

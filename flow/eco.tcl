@@ -1,9 +1,12 @@
 # Routed ECO: repair on extracted parasitics, then detailed routing of the nets it changed
 source flow/lib.tcl
 
-# A second round starts from the first one's routes, on their own extraction
+# A second round starts from the first one's routes, on their own extraction. A block whose
+# first round routes every net again may start it from the global routes.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set input [expr {$round == 1 ? "5_route" : "5_3_eco"}]
+set first_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set input [expr {$round == 1 ? $first_input : "5_3_eco"}]
+set routed [expr {$input ne "5_1_grt"}]
 
 read_platform_corners {SS FF}
 read_db $build/$input.odb
@@ -17,31 +20,38 @@ if {[file exists $::env(BLOCK_DIR)/eco_settings.tcl]} {
   source $::env(BLOCK_DIR)/eco_settings.tcl
 }
 
-# Extraction drops the router's patches from every wire that it reads. Where the repair keeps
-# the wires of untouched nets, the routes are extracted in a session of their own.
-if {$repair} {
-  set spef $build/5_3_eco.before.spef
-  exec env DB=$build/$input.odb SPEF=$spef openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl \
-    > $build/logs/5_3_eco.extract.$round.log 2>@1
-  foreach corner $::loaded_corners {
-    read_spef -corner $corner $spef
-  }
-} else {
-  extract_routed $build/5_3_eco.before.spef
+# Port budgets count from the register nearest the mean clock arrival, which is chosen when
+# the constraints are read, so they are read once the wires have parasitics. Read before the
+# extraction, on wires of no length, it was a reset register of the top in run t27c's
+# routes, and the ECO timed nb_in[397] at -18.6 ps and the bus's worst hold at -23.0 ps
+# where sign-off read -61.0 and -4.1 ps.
+proc read_constraints {} {
+  global mode modes
+  set ::clock_tree_built 1
+  set mode [lindex $modes 0]
+  read_mode_sdc $mode
+  free_scan_en
+  set_propagated_clock [all_clocks]
+  report_tns
+  report_wns
+  report_worst_slack -min
 }
 
-# Port budgets count from the register nearest the mean clock arrival, which is chosen when
-# the constraints are read. Read before the extraction, on wires of no length, it was a
-# reset register of the top in run t27c's routes, and the ECO timed nb_in[397] at -18.6 ps
-# and the bus's worst hold at -23.0 ps where sign-off read -61.0 and -4.1 ps.
-set ::clock_tree_built 1
-set mode [lindex $modes 0]
-read_mode_sdc $mode
-free_scan_en
-set_propagated_clock [all_clocks]
-report_tns
-report_wns
-report_worst_slack -min
+# Extraction drops the router's patches from every wire that it reads. Where the repair keeps
+# the wires of untouched nets, the routes are extracted in a session of their own.
+if {$routed} {
+  if {$repair} {
+    set spef $build/5_3_eco.before.spef
+    exec env DB=$build/$input.odb SPEF=$spef openroad -no_init -exit -threads $::env(THREADS) flow/extract.tcl \
+      > $build/logs/5_3_eco.extract.$round.log 2>@1
+    foreach corner $::loaded_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    extract_routed $build/5_3_eco.before.spef
+  }
+  read_constraints
+}
 
 # Cells, places and rule of each signal net. A change of threshold voltage is left out, since
 # the flavours of a cell share one layout.
@@ -150,6 +160,9 @@ proc remove_signal_wires {block} {
 # only extracted and reported
 set changed {}
 set route_whole [expr {[info exists eco_route_whole] && $eco_route_whole}]
+if {!$routed && !($repair && $route_whole)} {
+  utl::error FLW 102 "$input has no detailed routes, so its round must repair and route every net"
+}
 set removed 0
 if {$repair} {
   set layouts [net_layouts $block]
@@ -177,6 +190,9 @@ if {$repair} {
   # read again over the estimates of the nets that keep their wires.
   if {$route_whole} {
     estimate_parasitics -global_routing
+    if {!$routed} {
+      read_constraints
+    }
   } else {
     estimate_parasitics -placement
     foreach corner $::loaded_corners {
@@ -246,7 +262,7 @@ proc route_nets {report} {
   }
 }
 
-if {$route_whole && ($removed || [llength $changed])} {
+if {$route_whole && ($removed || [llength $changed] || !$routed)} {
   # Every signal net is routed again from the incremental global routes
   incr removed [remove_signal_wires $block]
   utl::info FLW 74 "[llength $changed] cells added, resized or moved, every signal net routed again ($removed wires removed)"

@@ -1,8 +1,9 @@
 # ifd_top settings of the ECO alone
 
 # Rounds
-# The first round routes every signal net again from new global routes. The second repairs
-# on the extraction of those routes and routes again only the nets that it changed.
+# The first round starts from the global route stage, repairs on new global routes and
+# routes the whole top. The second repairs on the extraction of those routes and routes
+# again only the nets that it changed.
 set eco_rounds 2
 set eco_route_whole [expr {$round == 1}]
 

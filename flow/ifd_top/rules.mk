@@ -79,8 +79,10 @@ top-report:
 	  sh -c "env QT_QPA_PLATFORM=offscreen DB=$(TOP_BUILD)/3_place.odb OUT=$(TOP_BUILD)/reports/3_place.png WIDTH=6000 \
 	    openroad -no_init -threads $(THREADS) -gui flow/picture.tcl > $(TOP_BUILD)/logs/3_place.picture.log 2>&1"
 
-# Clock tree to routes with the library's stages on the slice's early views, then the ECO
-# and GDS on its final views and GDS
+# Clock tree and global routes with the library's stages on the slice's early views, then
+# the ECO and GDS on its final views and GDS. The ECO's first round routes the whole top
+# from its own global routes, so it starts from the global route stage, and the route
+# stage alone (top-route) is kept for trials.
 top_vars = BLOCK=ifd_top BUILD=$(TOP_BUILD) BLOCK_DIR=$(TOP_DIR) SDC_DIR=constraints/ifd_top SLICE_VIEWS=$(1) \
   VIEWS_IN="$(addprefix $(1)/,ifd_slice.lef ifd_slice_slow.lib ifd_slice_fast.lib ifd_slice_slow.latency)"
 TOP_EARLY_VARS = $(call top_vars,$(SLICE_EARLY))
@@ -95,11 +97,11 @@ top-grt: top-cts
 top-route: top-grt
 	@$(MAKE) --no-print-directory route-stage $(TOP_EARLY_VARS)
 
-# The routes hold the early outline and pins, so the final abstract must draw the same
-top-eco: top-route slice-abstract
+# The global routes hold the early outline and pins, so the final abstract must draw the same
+top-eco: top-grt slice-abstract
 	@cmp $(SLICE_EARLY)/ifd_slice.lef $(SLICE_LEF) \
 	  || { echo "top-eco: the slice's abstract changed after its tree; rebuild the top from its floorplan"; exit 1; }
-	@$(MAKE) --no-print-directory eco-stage $(TOP_VARS)
+	@$(MAKE) --no-print-directory eco-stage $(TOP_VARS) ECO_INPUT=5_1_grt
 
 top-finish: top-eco
 	@$(MAKE) --no-print-directory finish-stage gds-stage $(TOP_VARS)
