@@ -542,10 +542,12 @@ Leaves balanced on estimates drift apart once they are routed. Extracted, the tr
 branches along the strip are 40 to 60 ps slower than their estimate, and the legs down the
 channels 25 to 35 ps faster. In run t23 the registers on port paths therefore spread from
 67.6 ps before the mean to 41.1 ps after it at SS, where 42 ps is allowed each way. The
-top's ECO stage reads the extracted routes, finds the first trunk buffer above each port
-register, and puts delay links ahead of every trunk buffer whose port registers are early,
-as far as its latest port register allows. It then repairs setup and hold again, and
-routes every signal net of the top again from its global routes. In run t24 the repair
+top's ECO stage finds the first trunk buffer above each port register, and puts delay
+links ahead of every trunk buffer whose port registers are early, as far as its latest
+port register allows. It then repairs setup and hold again. Its first round starts from
+the global route stage, times new global routes and routes every signal net of the top.
+Its second round times the extraction of those routes and routes again only the nets
+that it changed. In run t24 the repair
 changed 2,985 cells, most of them in the strip, and a route of only the changed nets
 stopped three times on a pin that the kept wires had left without access. The whole route
 ended clean in 71 minutes. On a copy
@@ -559,8 +561,11 @@ Sizes and margins
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the registers. The top's budgets are the
-specification's. A slice port is reached through the top's wiring and at most one clamp or
+Port delays count from the mean clock arrival at the registers. The constraints name the
+register nearest that mean, and the tool picks it when they are read, so every stage after
+the tree reads them once its wires have parasitics. Picked on wires of no length, it was a
+reset register of the top, and the flow read the top's inputs 41 ps better in setup and
+19 ps worse in hold than sign-off (run t27c). The top's budgets are the specification's. A slice port is reached through the top's wiring and at most one clamp or
 guard gate, which we allow 80 ps on the receive side and 100 ps on the way out. Ports
 between a slice and the strip registers get half the period each way.
 
