@@ -923,6 +923,36 @@ linked in the last column.
      - 25,319 placed, 27,191 tree
      - 78.1%
      - `Top power grid on run t27 <2026-12-24-top-ir-grid-i5.rst>`_
+   * - x7
+     - bdf4af5, ECO at dbb5b66
+     - ECO of x6's routes again, 4 threads, constraints read after the extraction; whole ``signoff``
+     - +9.4 sign-off (-32.8 at the ECO's start, 0.0 after its swaps)
+     - 0
+     - \-
+     - hold -6.2 ps at FF at sign-off (2 endpoints, after 109 SLVT swaps); every other check passes
+     - 30,185 routed
+     - 54.2% routed
+     - `Slice runs x7 and x8 <2026-12-25-slice-x7.rst>`_
+   * - x8
+     - HEAD (72fe18c to 959d0ba)
+     - slice from x6's tree, 4 threads: global route and route, then the ECO
+     - -12.0 grt, -58.0 routed
+     - -65.2 grt, -439.8 routed
+     - \-
+     - hold +3.9 ps grt, -0.6 ps routed; 391 hold buffers on the global routes; 0 router markers
+     - 30,085 grt
+     - 54.2% grt
+     - `Slice runs x7 and x8 <2026-12-25-slice-x7.rst>`_
+   * - t28
+     - HEAD (ad42324 to 959d0ba)
+     - top from synthesis on the new grid, 11 threads; global route stage started again at 72fe18c; ECO round 1 from the global routes on x7's final views
+     - +0.2 placed, -7.5 tree, -32.2 grt, -374.8 on the ECO's global routes
+     - -22.6 tree, -368.3 grt
+     - +1,641.4 grt
+     - hold +5.0 ps tree, -12.6 ps grt; no overflow; 120 slew pins on the global routes; 126 hold buffers (1,549 in the old order); the ECO's whole route at 197 markers after 14 passes
+     - 25,319 placed, 27,191 tree, 28,225 grt
+     - 78.4%
+     - `Top run t28 on the new grid <2026-12-25-top-t28.rst>`_
 
 Stage wall times
 ----------------
@@ -1034,6 +1064,39 @@ machine with two four-thread top trials, so those stages are slower than t25's.
      - \-
      - round 1 91 min; round 2's route stopped after 20 min
      - 319 s on 14
+   * - x7
+     - slice
+     - 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 55 min with the swaps
+     - 69 s
+   * - x8
+     - slice
+     - 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - 207 s
+     - 51 min
+     - see the record
+     - \-
+   * - t28
+     - top
+     - 11
+     - 27 s
+     - 383 s
+     - 188 s
+     - about 500 s
+     - 32 min
+     - none (the ECO routes)
+     - round 1 over 2.5 hours, see the record
+     - \-
 
 Runs x6 and t27 ran on a machine about three times faster than x5's, so their times are
 not comparable with the rows above them. x6 took 114 minutes from synthesis to GDS, and its

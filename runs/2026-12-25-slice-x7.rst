@@ -1,0 +1,62 @@
+Slice runs x7 and x8
+====================
+
+Run x7 is the slice's ECO again on run x6's routes, at dbb5b66, where the ECO reads the
+constraints after the extraction (see the record of top run t28). Place, tree, global
+routes and routes are x6's. Run x8 builds the slice again from its clock tree at 71aba79,
+where the global route stage and the threshold swaps read them after the parasitics too.
+
+Run x7
+------
+
+``make finish BLOCK=ifd_slice THREADS=4``: the ECO took 3,327 s in two rounds and its
+threshold swaps. The first round's repair read setup -32.8 ps and hold -3.1 ps on the
+extraction, and changed 264 cells. The second read -42.2 ps and +5.0 ps, and its setup
+repair stopped on RSZ-0074 as it does on kept wires. The threshold swaps then took setup
+from -34.8 to 0.0 ps and hold from +8.0 to -1.1 ps::
+
+  [INFO FLW-0079] 109 cells on paths under 5 ps swapped to SLVT
+  wns max 0.00
+  worst slack min -1.11
+
+``make signoff-slice THREADS=4`` (16 minutes) failed on hold alone::
+
+  FAIL  slack        34 of 36 items passed, 270 s
+        fail hold/func/FF: -0.006245 ns (at least 0), rx_tdata[222] to u_buf.entry[552]$_DFF_P_/D; 2 of 8573 endpoints miss, by 0.007712 ns in all
+  SIGNOFF FAIL ifd_slice (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The path from ``rx_tdata[222]`` carries five BUFx2 hold buffers in SLVT and the -50 ps
+early budget of the receive inputs. The swaps had sped up cells on it, and nothing
+checked hold after them. From 71aba79 a swap that takes hold at FF through its cell below
+zero is undone. That change has not yet run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - x6 (ECO at bdf4af5)
+     - x7 (ECO at dbb5b66)
+   * - Setup at SS
+     - +12.0 ps
+     - +9.4 ps
+   * - Hold at FF
+     - +3.1 ps
+     - -6.2 ps, 2 endpoints
+   * - Cells
+     - 30,060
+     - 30,185
+   * - IR drop, power
+     - 0.20%, 54.2 mW
+     - 0.20%, 54.2 mW
+
+Every other check passed, the bench, mutants, equivalence, DRC and LVS among them. The
+slice's views for the top are x7's, made by ``make slice-abstract`` after the finish.
+
+Run x8
+------
+
+``make finish BLOCK=ifd_slice BUILD=build/ifd_slice_x8 THREADS=4`` started from x6's clock
+tree database. Its global route stage read setup -58.9 ps and hold -27.7 ps before repair
+and -13.2 and +3.9 ps after it (391 hold buffers), and the routes ended with no marker
+after 3,039 s. Its ECO was stopped 18 minutes in, because beside the top's ECO (32.7 GB)
+it held 13.6 GB of the machine's 47. The ECO and sign-off of x8 have not run.

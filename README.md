@@ -47,24 +47,28 @@ the current layout no longer needs is `runs/2026-12-21-slice-beat-entries.patch`
 store's trial made against d91b4d3 and now in the RTL as c9c1314. It is outside the build
 and CI.
 
-The top is not signed off. Run t27 built it from 327eee4 on the slice of x6: placed, given
-its tree and routed on the slice's early views (`make top-route THREADS=11`, 74 minutes of
-routing). Run t27c is a new ECO of those routes on x6's final views (record Top ECO t27c on
-run t27's routes). Its first round routed every net again from a global route that holds
-the south margin's M2 and M4 at a fifth, and its repair judged each changed net on its
-global route, where t27's own ECO had judged its new nets with no wire at all. Its second
-round, which repairs on the first round's extraction, was stopped in its route for time,
-so the finish, GDS and sign-off are of the first round. Its whole `signoff` run with
-`--record` ends `SIGNOFF OPEN ifd_top: 26 passed; open: ir, slack, electrical` and renewed `runs/signoff.csv`. Still open are setup -61.0
-ps at SS on the bus's west leg and -9.3 ps at the output `eng7_desc[10]`, hold -4.1 ps at FF
-on 8 scan-path endpoints, 243 pins over the slew limit on the bus (worst 608.3 ps at the
-east port buffers), and IR drop of 3.96% on VDD_AO, 2.49% on VDD_SW and 2.24% on VSS
-against 2.0%. DRC, LVS, routing, equivalence, crossings, port skew and power pass. A new
-power grid is committed for the next run: M7 straps of alternating nets every 1.25 um and
-VDD_AO columns 21 um into the slices. On t27's database and power it read 1.64%, 1.70% and
-1.63% in OpenROAD's grid analysis (record Top power grid on run t27), and a global route
-on it ends without overflow, but no top has been routed or signed off on it. Every open
-item stands in `signoff/pending` with its figure.
+The top is not signed off. Its latest sign-off is of run t27c, a second ECO of run t27's
+routes (327eee4 on the slice of x6, record Top ECO t27c on run t27's routes). Its whole
+`signoff` run with `--record` ends `SIGNOFF OPEN ifd_top: 26 passed; open: ir, slack,
+electrical` and renewed `runs/signoff.csv`. Open there are setup -61.0 ps at SS on the bus's
+west leg and -9.3 ps at the output `eng7_desc[10]`, hold -4.1 ps at FF on 8 scan-path
+endpoints, 243 pins over the slew limit on the bus (worst 608.3 ps at the east port
+buffers), and IR drop of 3.96% on VDD_AO, 2.49% on VDD_SW and 2.24% on VSS against 2.0%.
+DRC, LVS, routing, equivalence, crossings, port skew and power pass.
+
+Run t28 built the top of the current flow from synthesis on the new power grid, whose M7
+straps alternate every 1.25 um (record Top run t28 on the new grid). It found that the flow
+picked the register that the port budgets count from before the wires had parasitics, and
+so read the top's inputs 41 ps better in setup and 19 ps worse in hold than sign-off. The
+global route stage, the ECO, the threshold swaps and the reports now read the constraints
+after the parasitics, the ECO strengthens the bus's west leg where it misses setup, and the
+top's ECO starts from its global routes. On its global routes t28 read setup -32.2 ps and
+hold -12.6 ps with 28,225 cells, 126 of them hold buffers where the old order put 1,549.
+But the ECO's whole route on the new grid needed 20 passes and almost three hours, left 13
+markers, and read setup -217.1 ps, hold -31.9 ps and 422 slew pins on its extraction, all
+worse than t27c. The grid's rail stacks every 1.25 um across the strip and the channels are
+the likely cause, not yet measured. t28 has no second ECO round, GDS or sign-off. Every
+open item stands in `signoff/pending` with its figure.
 
 `make check-upf` reads the full power intent and holds it to the top's synthesized netlist
 of 327eee4: 1,700 clamped outputs of slices 4 to 7 match their strategies, cell, enable
