@@ -58,5 +58,10 @@ Run x8
 ``make finish BLOCK=ifd_slice BUILD=build/ifd_slice_x8 THREADS=4`` started from x6's clock
 tree database. Its global route stage read setup -58.9 ps and hold -27.7 ps before repair
 and -13.2 and +3.9 ps after it (391 hold buffers), and the routes ended with no marker
-after 3,039 s. Its ECO was stopped 18 minutes in, because beside the top's ECO (32.7 GB)
-it held 13.6 GB of the machine's 47. The ECO and sign-off of x8 have not run.
+after 3,039 s. Its first ECO was stopped 18 minutes in, because beside the top's ECO
+(32.7 GB) it held 13.6 GB of the machine's 47. It started again once the top's ECO had
+ended. Its first round read setup -58.0 ps and hold -0.6 ps on the extraction, and
+-52.3 ps and +2.9 ps after its route. The second round changed 37 cells, and its route
+stopped once on DRT-1231 at ``u_inner.s1_copy_bits[349]`` (the flow then routes that net
+again too) and left 3 markers, so the flow went on to route every signal net again. That
+route had not ended when this was written, and x8 has no sign-off yet.

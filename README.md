@@ -33,19 +33,24 @@ report or a review:
 | Only the GTP-U E flag starts the extension chain | 24cc749 | S or PN alone made the inner header's first byte read as an extension length (interface, Outer headers) |
 | GRE and the inner EtherType declare the inner IP version, and a nibble that disagrees leaves the tuple not complete | 24cc749 | the inner parser chose IPv4 or IPv6 by the nibble behind GRE and VXLAN too (interface, Outer headers) |
 
-The slice is signed off on its own, the top is not. Run x6 built the slice at bdf4af5, with
+Neither level is signed off with the current flow. Run x6 built the slice at bdf4af5, with
 the parser repairs of 24cc749, from an empty build folder (`make finish BLOCK=ifd_slice
 THREADS=4`, 48 minutes of routing and 54 of ECO), and its whole `signoff` run ends
 `SIGNOFF PASS ifd_slice: 28 passed` with setup +12.0 ps at SS, hold +3.1 ps at FF, no pin
 over the slew limit and 0.20% of static IR drop (record Slice run x6). Its ECO ends with
 SLVT swaps of 81 cells on paths that the routed extraction shows under 5 ps, because the
 repair misses them on its own estimates. The receive inputs keep their -50 ps hold budget,
-which the slice takes inside. The slice's placed utilization is 51.3% against 53%, open in
-`signoff/pending`, because the RTL changes after the freeze took about 1,100 cells out of a
-locked outline. The slice's hand-off views are built by `make views`. The only patch that
-the current layout no longer needs is `runs/2026-12-21-slice-beat-entries.patch`, the beat
-store's trial made against d91b4d3 and now in the RTL as c9c1314. It is outside the build
-and CI.
+which the slice takes inside. Since then the flow reads the port constraints after the
+parasitics and undoes a threshold swap that breaks hold (record Top run t28 on the new
+grid). Run x7, the ECO alone again on x6's routes with the first of those changes, failed
+sign-off on hold by 6.2 ps at `rx_tdata[222]` after its swaps (record Slice runs x7 and
+x8). Run x8 builds the slice with all of them from x6's tree. Its global routes and routes
+are done, and its ECO was still running when this was written. The slice's placed
+utilization is 51.3% against 53%, open in `signoff/pending`, because the RTL changes after
+the freeze took about 1,100 cells out of a locked outline. The slice's hand-off views are
+built by `make views`. The only patch that the current layout no longer needs is
+`runs/2026-12-21-slice-beat-entries.patch`, the beat store's trial made against d91b4d3 and
+now in the RTL as c9c1314. It is outside the build and CI.
 
 The top is not signed off. Its latest sign-off is of run t27c, a second ECO of run t27's
 routes (327eee4 on the slice of x6, record Top ECO t27c on run t27's routes). Its whole
@@ -81,7 +86,7 @@ as listed in the table below.
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
 | Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run x6 (bdf4af5) |
 | Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run x6 (bdf4af5) |
-| Slice setup / hold slack, signoff at SS / FF | at least 0 | +12.0 ps / +3.1 ps, with the receive hold budget | `signoff` on the slice, run x6 (bdf4af5) |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | +12.0 ps / +3.1 ps, with the receive hold budget; +9.4 ps / -6.2 ps after x7's ECO (open) | `signoff` on the slice, run x6 (bdf4af5) and run x7 (ECO at dbb5b66) |
 | Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run x6 (bdf4af5) |
 | Slice clock-pin slew | at most 60 ps | 47.0 ps | `signoff` on the slice, run x6 (bdf4af5) |
 | Slice signal slew | at most 320 ps | passes | `signoff` on the slice, run x6 (bdf4af5) |
@@ -90,7 +95,7 @@ as listed in the table below.
 | Slice utilization | 53% | 51.3% placed (open), 54.2% routed | run x6 (bdf4af5), `make check-floorplan` |
 | Top setup slack at SS, func / swoff / shift | at least 0 | -61.0 / -61.0 ps on the bus's west leg / passes, output -9.3 ps at `eng7_desc[10]` (open); t27's own ECO read -339.7 ps | `signoff` on run t27c (327eee4, ECO round 1 at 6618d6b) |
 | Top hold slack, worst of SS and FF | at least 0 | -4.1 ps at FF on 8 scan-path endpoints (open) | `signoff` on run t27c |
-| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes, 30,036 after t27's ECO, 29,522 after t27c's (open) | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4), run t27c |
+| Top own instances | about 13,500, at most 27,000 | 25,284 placed, 31,647 after the tree, 34,510 routed, 6,767 of them hold buffers (open); 26,992 after the tree on the slice of x3; on the slice of x6 25,319 placed, 27,191 after the tree, 29,483 on the global routes, 30,036 after t27's ECO, 29,522 after t27c's; with the port budgets read after the parasitics 28,225 on the global routes (open) | run t24 (c477b6d), run t25 (5bd92bc), run t27 (327eee4), run t27c, run t28 |
 | SLVT share, slice / top | at most 32% | 11.0% / 9.6% | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
 | Clock latency and skew at SS, slice / top | reported | 191.9 to 312.4 ps, skew 92.5 ps / 697.8 to 883.9 ps, skew 97.2 ps | `make measure-slice` on run x6 (bdf4af5); `make measure-top` on run t27 (327eee4) |
 | Mutants caught, default draw | 26 of 30 and 14 of 20 (control) | top 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 (the slice with its configuration bench); at 39f4bc7 the slice's control draw kept 18 of 20, with survivor 100 (the handler's records term in `idle`, argued unobservable in the test plan) alive where the runs at 2f37045, 6618d6b and ffd7ee3 killed it | `.ci/run` at 2f37045, 39f4bc7, 6618d6b and ffd7ee3; `signoff` on the slice, run x6 |
@@ -98,8 +103,8 @@ as listed in the table below.
 | Scan flush, every chain | every chain shifts | 4 slice and 36 top chains pass, 0011 through slices 4 to 7 | `make scan-flush` in `make signoff`, run t23 (8fe4e51) |
 | Flat timing, every mode at SS and FF | no violation | setup -55.5 ps in the broadcast (`cfg_req_ready[0]` to `west_request[20]`), hold -5.7 ps at FF at `pbw5_ready` into slice 5 and -3.0 ps in shift (open) | `make flat-timing` on the sign-off output of run t27c |
 | Isolation simulation | no unknown in always-on logic, workload after resume | pass: 3,982 of 3,982 top flops known, 3,399 of 3,405 outputs, workload at 4.0 (final netlists of run t23); on the synthesized netlists of 86a8c46 4,252 of 4,252 flops and 3,405 of 3,405 outputs; x6's final slice netlist with the top synthesized at 327eee4: 4,252 of 4,252 top flops and 3,395 of 3,405 outputs known, the 10 others `scan_out` bits of slices 0 to 3 unknown before the supply goes off and not judged, workload at 4.0 | `make isolation` in `make signoff`, run t23 (8fe4e51); `make isolation` with x6 (1ac7fe6) |
-| Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 (8fe4e51), run t27 (327eee4) |
-| Top detailed routing | no marker | 1 marker after the route stage (74 min on 11 threads), 0 after the ECO's whole route; routing passes at sign-off | run t27, run t27c |
+| Top global routing overflow | none | 0, before and after the repair on the global routes | run t23 (8fe4e51), run t27 (327eee4), run t28 |
+| Top detailed routing | no marker | 1 marker after the route stage (74 min on 11 threads), 0 after the ECO's whole route; routing passes at sign-off; on the new grid 13 markers after the ECO's whole route of 20 passes (open) | run t27, run t27c, run t28 |
 | Top IR drop, DRC, LVS, port skew, slew | as specified; IR drop at most 2.0% (the top's share), port skew at most 42.0 ps | IR drop VDD_AO 3.96%, VDD_SW 2.49%, VSS 2.24% (open); DRC and LVS pass; port skew 38.5 ps; 243 pins over the 320 ps slew limit, all on the bus, worst 608.3 ps (open); every port buffered | `signoff` on run t27c |
 | Power intent | supplies, domains, states and every clamp of slices 4 to 7 | `make check-upf` passes: 1,700 clamped outputs match their strategies, 12 unread outputs listed | `make check-upf` on the top synthesis of 327eee4 with x6's views |
 
@@ -137,7 +142,7 @@ Verilator 5, Icarus Verilog 13), the ASAP7 platform of OpenROAD-flow-scripts und
 
 ## Use
 
-The test command is `.ci/run` (10 min 50 s on 15 cores from a clean checkout at 9ffabc8, with the new top grid; 10 min 9 s at ffd7ee3 and 10 min 42 s at 6618d6b, both beside the top's ECO; 11 min 10 s at 2f37045, beside the top's ECO; 10 min 38 s at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
+The test command is `.ci/run` (11 min 6 s on 15 cores from a clean checkout at 71aba79, beside the top's ECO and a slice route; 10 min 50 s at 9ffabc8, with the new top grid; 10 min 9 s at ffd7ee3 and 10 min 42 s at 6618d6b, both beside the top's ECO; 11 min 10 s at 2f37045, beside the top's ECO; 10 min 38 s at 1ac7fe6, alone; 9 min 27 s at d071d31, alone; 11 min 35 s at 78bf4e1, beside a top floorplan run; 17 min 39 s at 0253c62,
 beside a global route of the top; 15 min 16 s at b9465cc beside detailed routing; 8 min 54 s at aa42652 beside a slice ECO on 4 threads; 8 min 25 s at 5bd92bc, alone). It runs
 `signoff` for lock, design, bench, coverage and mutants at both levels, side by side, the
 four-state simulations, the slice from RTL through placement
