@@ -43,6 +43,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
   set before $swapped
+
+  # The cells are listed first, since the hold check times the design again and the paths
+  # found before it are then no longer valid (run x8 stopped there with SIGABRT)
+  set cells [dict create]
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -53,20 +57,23 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch]} {
         continue
       }
-      if {![regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster]} {
-        continue
+      if {[regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+        dict set cells [$inst getName] [get_full_name $pin]
       }
-      set original [[$inst getMaster] getName]
-      set pin_name [get_full_name $pin]
-      replace_cell [get_cells [$inst getName]] $faster
-      set hold [hold_through $pin_name]
-      if {$hold ne "" && $hold < 0} {
-        replace_cell [get_cells [$inst getName]] $original
-        incr undone
-        continue
-      }
-      incr swapped
     }
+  }
+  set block [ord::get_db_block]
+  dict for {name pin_name} $cells {
+    set original [[[$block findInst $name] getMaster] getName]
+    regsub {_ASAP7_75t_(L|R)$} $original {_ASAP7_75t_SL} faster
+    replace_cell [get_cells $name] $faster
+    set hold [hold_through $pin_name]
+    if {$hold ne "" && $hold < 0} {
+      replace_cell [get_cells $name] $original
+      incr undone
+      continue
+    }
+    incr swapped
   }
   if {$swapped == $before} {
     break
