@@ -138,8 +138,10 @@ The new grid's M7 straps every 1.25 um and their via stacks leave the router far
 than t27's grid did. The grid was judged at global route only (record Top power grid on run
 t27), where it had no overflow, and that was not enough.
 
-The route ended after its 20 passes with 13 markers, at 06:47, and the round's extraction
-read::
+The route ended after its 20 passes with 13 markers, at 06:47. All 13 lie in one spot of
+the strip, at x = 406 to 415 um and y = 197 to 201 um, over the crossbar's middle: eight
+spacings on M2 and M3 between a wire and the VDD_AO or VSS stacks, a short and four
+end-of-line rules between signal nets. The round's extraction read::
 
   [INFO FLW-0063] detailed routing left 13 violations
   tns max -8634.23

@@ -934,14 +934,14 @@ linked in the last column.
      - 54.2% routed
      - `Slice runs x7 and x8 <2026-12-25-slice-x7.rst>`_
    * - x8
-     - HEAD (72fe18c to 959d0ba)
-     - slice from x6's tree, 4 threads: global route and route, then the ECO
-     - -12.0 grt, -58.0 routed
+     - bdf4af5, flow at 72fe18c to cd4b5b5
+     - slice from x6's tree, 4 threads: global route, route, ECO (its threshold swaps by hand after cd4b5b5), finish; whole ``signoff``
+     - -12.0 grt, -58.0 routed, +5.6 sign-off
      - -65.2 grt, -439.8 routed
      - \-
-     - hold +3.9 ps grt, -0.6 ps routed; 391 hold buffers on the global routes; 0 router markers
-     - 30,085 grt
-     - 54.2% grt
+     - hold +3.9 ps grt, -0.6 ps routed, +0.4 ps at sign-off; 391 hold buffers on the global routes; 3 router markers after the ECO; sign-off fails on one disconnected hold buffer
+     - 30,085 grt, 30,208 routed
+     - 54.3% routed
      - `Slice runs x7 and x8 <2026-12-25-slice-x7.rst>`_
    * - t28
      - HEAD (ad42324 to 959d0ba)

@@ -44,8 +44,10 @@ which the slice takes inside. Since then the flow reads the port constraints aft
 parasitics and undoes a threshold swap that breaks hold (record Top run t28 on the new
 grid). Run x7, the ECO alone again on x6's routes with the first of those changes, failed
 sign-off on hold by 6.2 ps at `rx_tdata[222]` after its swaps (record Slice runs x7 and
-x8). Run x8 builds the slice with all of them from x6's tree. Its global routes and routes
-are done, and its ECO was still running when this was written. The slice's placed
+x8). Run x8 built the slice with all of them from x6's tree, with its last ECO step run by
+hand after a crash was mended. Its `signoff` run passes every timing check (setup +5.6 ps
+at SS, hold +0.4 ps at FF) and fails on one hold buffer that the ECO left with no net on
+either pin, open in `signoff/pending`. The slice's placed
 utilization is 51.3% against 53%, open in `signoff/pending`, because the RTL changes after
 the freeze took about 1,100 cells out of a locked outline. The slice's hand-off views are
 built by `make views`. The only patch that the current layout no longer needs is
@@ -86,7 +88,7 @@ as listed in the table below.
 | Clock period | 839.8 ps | 839.8 ps in every constraint file | |
 | Cycles per packet, sustained workload | at most 4.0 | 4.0 | `signoff` on the slice, run x6 (bdf4af5) |
 | Latency, first beat to descriptor | at most 24 cycles | 16 | `signoff` on the slice, run x6 (bdf4af5) |
-| Slice setup / hold slack, signoff at SS / FF | at least 0 | +12.0 ps / +3.1 ps, with the receive hold budget; +9.4 ps / -6.2 ps after x7's ECO (open) | `signoff` on the slice, run x6 (bdf4af5) and run x7 (ECO at dbb5b66) |
+| Slice setup / hold slack, signoff at SS / FF | at least 0 | +12.0 ps / +3.1 ps, with the receive hold budget; +9.4 ps / -6.2 ps after x7's ECO; +5.6 ps / +0.4 ps with the current flow | `signoff` on the slice, run x6 (bdf4af5), run x7 (ECO at dbb5b66), run x8 (cd4b5b5) |
 | Slice router markers, DRC, LVS | none; no class beyond a stock block's | 0 markers; DRC and LVS pass | `signoff` on the slice, run x6 (bdf4af5) |
 | Slice clock-pin slew | at most 60 ps | 47.0 ps | `signoff` on the slice, run x6 (bdf4af5) |
 | Slice signal slew | at most 320 ps | passes | `signoff` on the slice, run x6 (bdf4af5) |
